@@ -1,0 +1,18 @@
+// ----------------------------------------------------------------------------
+// clk_gate.v    Integrated clock gate with scan test enable
+// ----------------------------------------------------------------------------
+module clk_gate (
+    input  clk,
+    input  en,
+    input  test_en,
+    output gclk
+);
+
+    ICGx1_ASAP7_75t_R u_icg (
+        .CLK  (clk),
+        .ENA  (en),
+        .SE   (test_en),
+        .GCLK (gclk)
+    );
+
+endmodule

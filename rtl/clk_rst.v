@@ -1,0 +1,52 @@
+// ----------------------------------------------------------------------------
+// clk_rst.v     Scan clock selection and reset synchronizers
+// ----------------------------------------------------------------------------
+module clk_rst (
+    input  core_clk,
+    input  link_clk,
+    input  scan_clk,
+    input  scan_mode,
+    input  core_rst_pin_n,
+    input  link_rst_pin_n,
+    output core_clk_tree,
+    output link_clk_tree,
+    output core_rst_n,
+    output link_rst_n
+);
+
+    wire core_rst_sync_n;
+    wire link_rst_sync_n;
+
+    // Clock roots
+    clk_mux u_core_clk_mux (
+        .clk0    (core_clk),
+        .clk1    (scan_clk),
+        .sel     (scan_mode),
+        .clk_out (core_clk_tree)
+    );
+
+    clk_mux u_link_clk_mux (
+        .clk0    (link_clk),
+        .clk1    (scan_clk),
+        .sel     (scan_mode),
+        .clk_out (link_clk_tree)
+    );
+
+    // Reset synchronizers
+    rst_sync u_core_rst_sync (
+        .clk       (core_clk_tree),
+        .rst_in_n  (core_rst_pin_n),
+        .rst_out_n (core_rst_sync_n)
+    );
+
+    rst_sync u_link_rst_sync (
+        .clk       (link_clk_tree),
+        .rst_in_n  (link_rst_pin_n),
+        .rst_out_n (link_rst_sync_n)
+    );
+
+    // Synchronizers bypassed in scan shift
+    assign core_rst_n = scan_mode ? core_rst_pin_n : core_rst_sync_n;
+    assign link_rst_n = scan_mode ? link_rst_pin_n : link_rst_sync_n;
+
+endmodule
