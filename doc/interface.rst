@@ -1,0 +1,783 @@
+===============================
+tl_tile Interface Specification
+===============================
+
+1 Design
+========
+
+tl_tile is the transaction-layer switching tile of a CXL 2.0 switch. It takes
+TLPs from four x4 link ports and one uplink into the chip's second-stage
+fabric, stores them per input, and forwards each one through a 5x5 crossbar to
+its output port. Ports are numbered 0 to 3 for link0 to link3 and 4 for the
+uplink, and the same number names an input and an output. TLPs belong to one
+of three classes, posted (P, class 0), non-posted (NP, class 1) and completion
+(CPL, class 2).
+
+The link ports run on link_clk and carry 128-bit halves. The uplink runs on
+core_clk and carries a 128-bit header beside 256-bit data beats. Every port
+input and output is registered at the edge of the tile, so no path runs
+through the tile without a register. The tile's registers are reached in-band
+by configuration requests from the uplink.
+
+This document gives what is seen at the ports and the registers. How the tile
+is built is given in the tl_tile Specification.
+
+2 Ports
+=======
+
+In the tables below, a port named ``linkK_...`` exists once for each link K
+from 0 to 3. Direction is seen from the tile.
+
+2.1 Clocks, resets and static inputs
+------------------------------------
+
+The clock, reset and static inputs are listed in the following table.
+
+=============  ====  =====  ========  ====================================================
+Port           Dir   Width  Clock     Meaning
+=============  ====  =====  ========  ====================================================
+core_clk       in    1      \-        800 MHz core clock from the chip PLL, also clocks the uplink
+link_clk       in    1      \-        1.0 GHz clock of the four link ports, asynchronous to core_clk
+scan_clk       in    1      \-        100 MHz tester clock, used in scan shift only
+core_rst_n     in    1      async     Core reset, active low, asserted asynchronously
+link_rst_n     in    1      async     Link reset of all four link ports, active low, asserted asynchronously
+tile_id        in    3      static    Number of the tile in the switch, stable whenever core_rst_n is high
+=============  ====  =====  ========  ====================================================
+
+2.2 Test
+--------
+
+The test ports are listed in the following table. In functional mode
+scan_mode and scan_en are 0 and scan_out is not specified.
+
+=============  ====  =====  ========  ====================================================
+Port           Dir   Width  Clock     Meaning
+=============  ====  =====  ========  ====================================================
+scan_mode      in    1      static    1 selects scan_clk for both clock trees and bypasses the reset synchronizers
+scan_en        in    1      scan_clk  1 shifts the scan chains, and enables every clock gate
+scan_in        in    16     scan_clk  Serial input of chain n on bit n
+scan_out       out   16     scan_clk  Serial output of chain n on bit n
+=============  ====  =====  ========  ====================================================
+
+The 16 chains are balanced. Their lengths and order are given in the
+integration notes.
+
+2.3 Link receive
+----------------
+
+The partner of link K sends TLPs to the tile and receives the tile's credits
+through the ports below.
+
+===================  ====  =====  ========  ==============================================
+Port                 Dir   Width  Clock     Meaning
+===================  ====  =====  ========  ==============================================
+linkK_rx_valid       in    1      link_clk  A TLP half is on linkK_rx_data this cycle
+linkK_rx_sop         in    1      link_clk  First half of a TLP
+linkK_rx_eop         in    1      link_clk  Last half of a TLP
+linkK_rx_data        in    128    link_clk  TLP half (section 3.4)
+linkK_rx_fc_valid    in    1      link_clk  A credit update from the partner this cycle
+linkK_rx_fc_class    in    2      link_clk  Class of the update (0 P, 1 NP, 2 CPL)
+linkK_rx_fc_hdr      in    8      link_clk  Cumulative header credit limit of the partner
+linkK_rx_fc_data     in    12     link_clk  Cumulative data credit limit of the partner, 16-byte units
+linkK_rx_ready       out   1      link_clk  The tile's receive side of link K is up (section 5.1)
+===================  ====  =====  ========  ==============================================
+
+2.4 Link transmit
+-----------------
+
+The tile sends TLPs to the partner of link K and receives the partner's
+credits through the ports below.
+
+===================  ====  =====  ========  ==============================================
+Port                 Dir   Width  Clock     Meaning
+===================  ====  =====  ========  ==============================================
+linkK_tx_valid       out   1      link_clk  A TLP half is on linkK_tx_data this cycle
+linkK_tx_sop         out   1      link_clk  First half of a TLP
+linkK_tx_eop         out   1      link_clk  Last half of a TLP
+linkK_tx_data        out   128    link_clk  TLP half (section 3.4)
+linkK_tx_fc_valid    out   1      link_clk  A credit update from the tile this cycle
+linkK_tx_fc_class    out   2      link_clk  Class of the update (0 P, 1 NP, 2 CPL)
+linkK_tx_fc_hdr      out   8      link_clk  Cumulative header credit limit that the tile grants
+linkK_tx_fc_data     out   12     link_clk  Cumulative data credit limit that the tile grants, 16-byte units
+linkK_tx_ready       in    1      link_clk  The partner's side of link K is up (section 5.1)
+===================  ====  =====  ========  ==============================================
+
+Note that the credits on linkK_rx_fc_* govern the tile's transmit direction
+and the credits on linkK_tx_fc_* govern the tile's receive direction.
+
+2.5 Uplink receive
+------------------
+
+The fabric sends TLPs to the tile and receives credits for its own receive
+direction through the ports below.
+
+===================  ====  =====  ========  ==============================================
+Port                 Dir   Width  Clock     Meaning
+===================  ====  =====  ========  ==============================================
+up_rx_valid          in    1      core_clk  A TLP beat is on the uplink this cycle
+up_rx_sop            in    1      core_clk  First beat of a TLP, up_rx_hdr is valid
+up_rx_eop            in    1      core_clk  Last beat of a TLP
+up_rx_hdr            in    128    core_clk  TLP header, valid with up_rx_sop (section 3.5)
+up_rx_data           in    256    core_clk  Payload beat (section 3.5)
+up_rx_cr_valid       in    1      core_clk  One credit beat from the fabric for the tile's up_tx direction
+up_rx_cr_class       in    2      core_clk  Class of the credit beat (0 P, 1 NP, 2 CPL)
+up_rx_cr_data        in    4      core_clk  Data credits of the beat, 0 to 8, 16-byte units
+up_rx_ready          out   1      core_clk  The tile's uplink receive side is up (section 5.2)
+===================  ====  =====  ========  ==============================================
+
+2.6 Uplink transmit
+-------------------
+
+The tile sends TLPs to the fabric and returns credits for the fabric's
+transmissions through the ports below.
+
+===================  ====  =====  ========  ==============================================
+Port                 Dir   Width  Clock     Meaning
+===================  ====  =====  ========  ==============================================
+up_tx_valid          out   1      core_clk  A TLP beat is on the uplink this cycle
+up_tx_sop            out   1      core_clk  First beat of a TLP, up_tx_hdr is valid
+up_tx_eop            out   1      core_clk  Last beat of a TLP
+up_tx_hdr            out   128    core_clk  TLP header, valid with up_tx_sop
+up_tx_data           out   256    core_clk  Payload beat
+up_tx_cr_valid       out   1      core_clk  One credit beat from the tile for the fabric's up_rx direction
+up_tx_cr_class       out   2      core_clk  Class of the credit beat (0 P, 1 NP, 2 CPL)
+up_tx_cr_data        out   4      core_clk  Data credits of the beat, 0 to 8, 16-byte units
+===================  ====  =====  ========  ==============================================
+
+2.7 Port timing
+---------------
+
+The external delays and the time left inside the tile are listed in the
+following table. The inside figure is the period less the external delay and
+the setup uncertainty, before setup time, on-chip variation and clock offset.
+
+================  ==========  ===========  ============  =================
+Interface         Clock       Input delay  Output delay  Inside the tile
+================  ==========  ===========  ============  =================
+Link K            link_clk    450 ps       450 ps        520 ps
+Uplink            core_clk    810 ps       810 ps        400 ps
+Test, shift       scan_clk    4.0 ns       4.0 ns        5.7 ns
+================  ==========  ===========  ============  =================
+
+The resets, scan_mode and tile_id have no clock. They are held to a maximum
+delay of 1.0 ns to their first register.
+
+Link ports are on the south edge, link0 at the west end and link3 at the east
+end. The uplink is on the north edge. Test, static and reset pins are on the
+west edge.
+
+3 TLP Formats
+=============
+
+3.1 Header fields
+-----------------
+
+A header is carried as 128 bits with header DW n in bits [32n+31:32n]. Within
+a DW the usual PCIe view holds, with byte 0 in bits [31:24]. A 3 DW header
+has DW3 equal to 0 wherever a 128-bit header is carried. The fields used by
+the tile are listed in the following table.
+
+==============  =================  ===============================================
+Field           Bits               Use
+==============  =================  ===============================================
+Fmt             DW0[31:29]         Fmt[0] is a 4 DW header, Fmt[1] is a TLP with data
+Type            DW0[28:24]         Type of the TLP (section 3.2)
+TC              DW0[22:20]         Copied into a completion made by the tile
+Attr            DW0[13:12]         Copied into a completion made by the tile
+Length          DW0[9:0]           Payload length in DW for a TLP with data
+Requester ID    DW1[31:16]         Copied into a completion made by the tile
+Tag             DW1[15:8]          Copied into a completion made by the tile
+First DW BE     DW1[3:0]           Byte enables of a configuration write or read to the tile
+Address         DW2[31:2]          3 DW header, address[63:32] taken as 0
+Address         DW2, DW3           4 DW header, address[63:32] in DW2, address[31:2] in DW3[31:2]
+Target bus      DW2[31:24]         Bus of a configuration request, completion or ID-routed message
+Device          DW2[23:19]         Device of a configuration request
+Register        DW2[11:2]          Register DW number of a configuration request
+==============  =================  ===============================================
+
+3.2 Types and classes
+---------------------
+
+The class of a TLP follows from Type and Fmt. It is CPL when Type[4:1] is
+0101, P when Type[4:3] is 10 or when Type is 00000 with Fmt[1] set, and NP
+otherwise. Senders charge credits by the same rule. Fmt[2] (TLP prefix) is
+never sent to the tile. The types that the tile handles are listed in the
+following table. Section 6 gives where each goes.
+
+================  =========  =====  =====
+TLP               Fmt        Type   Class
+================  =========  =====  =====
+MRd               000, 001   00000  NP
+MWr               010, 011   00000  P
+IORd, IOWr        000, 010   00010  NP
+CfgRd0, CfgWr0    000, 010   00100  NP
+CfgRd1, CfgWr1    000, 010   00101  NP
+Cpl, CplD         000, 010   01010  CPL
+Msg, MsgD         001, 011   10rrr  P
+================  =========  =====  =====
+
+Every other combination is unsupported and is ended as in section 6. A TLP
+with data whose Length is 0 or more than 32 is malformed and is also ended.
+The largest payload is 128 bytes.
+
+3.3 Sizes of a TLP
+------------------
+
+The quantities below are used throughout, with ``len`` the Length of a TLP
+with data and 0 for a TLP without data, and ``hdr`` 3 or 4 DW.
+
+==============  ====================  ===============================================
+Quantity        Value                 Meaning
+==============  ====================  ===============================================
+Data credits    ceil(len / 4)         0 to 8 credits of 16 bytes
+Halves          ceil((hdr+len) / 4)   128-bit halves on a link, 1 to 9
+Data beats      ceil(len / 8)         256-bit payload beats, 0 to 4
+Uplink beats    max(1, data beats)    Cycles on the uplink, 1 to 4
+==============  ====================  ===============================================
+
+Every TLP takes one header credit of its class.
+
+3.4 Link format
+---------------
+
+A TLP on a link starts at bit 0 of a half. The header fills DW positions 0 to
+2 or 0 to 3, and the payload follows in the next DW positions without a gap,
+so with a 3 DW header payload DW0 is in bits [127:96] of the first half. DW
+position p of a half is bits [32p+31:32p]. The DWs after the payload in the
+last half are zero. Valid is high on every half of a TLP, from the sop half to
+the eop half on consecutive cycles, and a single-half TLP has sop and eop
+together. A new TLP starts at most once in two link cycles, so two sop halves
+are at least two cycles apart. These rules hold for the partner and for the
+tile alike.
+
+3.5 Uplink format
+-----------------
+
+A TLP on the uplink carries its header on ``up_*_hdr`` in the cycle of its
+first beat, with the sop flag. Payload DW m is in bits
+[32(m mod 8)+31:32(m mod 8)] of beat floor(m / 8). A TLP without data takes one cycle with
+sop and eop together. The beats of one TLP are on consecutive cycles, and the
+next TLP may start in the cycle after an eop. On up_tx the header bits outside
+sop cycles, the data bits of a TLP without data and the data bits past the
+payload are not specified. The tile forwards headers and payloads unchanged,
+except that a 3 DW header taken from a link gets DW3 equal to 0 on up_tx_hdr.
+
+4 Flow Control
+==============
+
+4.1 Link credits
+----------------
+
+Credits on a link are cumulative limits in the manner of PCIe UpdateFC. A
+receiver grants, for each class, a header limit modulo 256 and a data limit
+modulo 4096, and a transmitter counts the header and data credits it has
+consumed since the session started (section 5.1). A transmitter may send a TLP
+of class c needing one header credit and d data credits when both conditions
+below hold, with all counts of class c:
+
+* (limit_hdr - (consumed_hdr + 1)) mod 256 <= 128
+* (limit_data - (consumed_data + d)) mod 4096 <= 2048
+
+An update carries the newest header and data limit of one class. It may come
+in every link cycle, in any class order, and a newer update replaces an older
+one. Limits and consumed counts are both zero at the start of a session.
+
+The tile sends an update of a class whenever its limits change, at most one
+update per link cycle, rotating over the classes that have a change. It also
+sends the current limits of each class at least once in every 512 link cycles
+without a change. The tile never sends an update carrying the counts of an
+ended session in a cycle in which linkK_rx_ready is low (section 5.1).
+
+The tile keeps the newest limit of each class that the partner has sent. It
+never exceeds the partner's limits. An update that the partner sends may take
+some link cycles to cross into the core clock domain before it is used.
+
+4.2 Uplink credits
+------------------
+
+Credits on the uplink are increments. Each cycle with ``cr_valid`` gives one
+header credit and ``cr_data`` data credits (0 to 8) of class ``cr_class``. A
+beat with class 3 is ignored. The fabric sends a TLP of class c only when it
+holds one header credit and the TLP's data credits of class c, and the tile
+does the same with the credits from up_rx_cr. The tile sends at most one credit
+beat per cycle.
+
+The tile counts every up_rx_cr beat that it samples while its core logic is
+out of reset (section 11.5), including beats before up_rx_ready rises.
+
+4.3 Credits the tile grants
+---------------------------
+
+Each input holds 128 slots, and a slot holds one TLP of any class and size.
+For each input and class c, let a\ :sub:`c` be the header credits that the
+tile has granted and the sender has not yet used, b\ :sub:`c` the data credits
+likewise, and o\ :sub:`c` the slots that hold TLPs of class c. The tile
+grants a new header credit of class c when all of the following hold:
+
+* a slot is free that no granted credit holds, that is free slots exceed the
+  sum of a\ :sub:`c` over the classes
+* a\ :sub:`c` is less than 32
+* after the new credit, the free slots that no credit holds still cover the
+  reservation of every other class c', that is free slots - sum of a - 1 >=
+  sum over c' other than c of max(0, 8 - o\ :sub:`c'` - a\ :sub:`c'`)
+
+Each new header credit carries max(0, 8(a\ :sub:`c` + 1) - b\ :sub:`c`) data
+credits. The tile grants at most one new credit per core cycle on each input.
+On a link this raises the header limit by one and the data limit by the data
+credits. On the uplink it is one up_tx_cr beat.
+
+From the sender's side, the following invariants then hold at every moment
+for each class:
+
+* the held header credits are at most 32 and the held data credits at most 256
+* the held data credits are at least eight times the held header credits, so
+  any TLP up to 128 bytes can be sent with any header credit
+* every class has 8 slots reserved, and the other 104 slots are shared, so a
+  class whose TLPs hold fewer than 8 slots always gets credits up to that number
+
+At the start of a session the tile grants 32 header and 256 data credits in
+each class, in any class order, by the time it raises its ready (section 5). When
+the input buffer still holds TLPs of the ended session, the initial grant
+waits until at most 32 slots are occupied, because only free slots are granted.
+
+4.4 Credits the tile spends
+---------------------------
+
+The tile spends one header credit and the TLP's data credits of the TLP's
+class at its output. A completion made by the tile spends a CPL credit of its
+own input port. The tile checks the credits when it schedules a TLP, and a
+credit that arrives at the uplink port register at edge e can be spent by a
+grant at edge e + 2 (section 10).
+
+5 Ready and Sessions
+====================
+
+5.1 Link sessions
+-----------------
+
+Each link has two readies. linkK_rx_ready (R below) is the tile's, and
+linkK_tx_ready (P below) is the partner's. Neither is flow control. While R is
+high the tile takes every half that the partner sends, and while P is high the
+partner takes every half that the tile sends. A session of link K covers both
+directions. It ends whenever R falls, and both sides then restart their credit
+counts from zero in both directions.
+
+R is low while the core or the link reset is active, while P is low, and
+afterwards until the tile has restarted its receive credits and granted its
+initial credits. R falls at most 4 link cycles after P is sampled low, and at
+most 4 link cycles after core_rst_n falls. R rises once P is high, the tile
+has granted its initial credits (section 4.3), and the tile has sent, after P
+rose, an update of each class with those limits. When R rises the newest
+update of each class therefore carries header limit 32 and data limit 256.
+
+In the tile's receive direction the following rules hold.
+
+* The tile takes a half in a link cycle in which R is high. A TLP is taken
+  whole when all of its halves are taken, and a TLP that is not complete when
+  R falls is discarded without a count.
+* Complete TLPs that were taken before R fell stay in the tile and are
+  forwarded, except when R fell because of a core reset.
+* When R falls the tile's granted limits restart from zero. Every update that
+  the tile sends in a cycle with R low belongs to the new session.
+
+In the tile's transmit direction the following rules hold.
+
+* The tile's transmit session ends when R falls. The tile then discards the
+  partner's limits, its consumed counts return to zero, and the TLPs that it
+  had scheduled for link K and not yet started on the pins are discarded.
+* The transmit session starts again when P is high, no reset is active and
+  the flush of the ended session is complete. This is at most 64 link cycles
+  after the later of P rising and the reset ending. The tile may send TLPs
+  from then on, also while R is still low.
+* Partner limits are zero at the start of the transmit session. An update that
+  the tile samples more than 64 link cycles after the later of P rising and the
+  reset ending is always used. An earlier update may be discarded, which is
+  why the partner repeats its limits (section 5.3).
+* A TLP that is on the pins when a core reset asserts is finished whole. A TLP
+  that is on the pins when P falls may be finished or cut. A link reset cuts a
+  TLP on the pins at the next link_clk edge. The first half that the tile sends
+  after any of these is a sop half, so the partner never receives a fragment.
+* The tile starts a TLP only while P is high.
+
+5.2 Uplink session
+------------------
+
+up_rx_ready is low during the core reset and rises once the tile has granted
+its initial credits on up_tx_cr, in the cycle of the last of these beats or
+later. It falls only with a core reset, at the first core_clk edge after
+core_rst_n falls, and in that same edge up_tx_valid and up_tx_cr_valid fall.
+The tile takes an uplink beat in a cycle in which up_rx_ready is high. The
+fabric has no ready toward the tile, so the uplink session restarts only with
+a core reset of the tile.
+
+5.3 Requirements on the partners
+--------------------------------
+
+The tile relies on the link partner and on the fabric for the rules in the
+following table. A partner that breaks one of them leaves the tile's
+behaviour unspecified.
+
+===  ==============================================================================
+No.  Rule
+===  ==============================================================================
+1    The partner starts a TLP only in a cycle in which R is high, within the credits
+     that the tile has granted in the current session, and sends its halves on
+     consecutive cycles with sop spacing of at least two cycles (section 3.4).
+2    The partner restarts its consumed counts and discards the tile's limits when it
+     samples R low, and takes every tile update that arrives from then on.
+3    When the partner samples R low, it restarts its own granted limits from zero.
+     It sends no update of the ended session later than two link cycles after it
+     samples R low.
+4    The partner discards a TLP that it was receiving from the tile when R fell.
+     TLPs that the tile starts after R fell belong to the new session.
+5    The partner raises P without waiting for R, and holds P low for at least 4 link
+     cycles. While P is low it ignores linkK_tx_*, and it restarts both directions
+     of its own.
+6    The partner sends the current limits of each class at least once in every 512
+     link cycles, so that the tile learns them after a restart.
+7    The fabric starts a TLP only in a cycle in which up_rx_ready is high, within its
+     credits, with the beats of a TLP on consecutive cycles.
+8    The fabric discards a TLP that it was receiving from the tile when up_rx_ready
+     fell, restarts its count of the tile's credits at zero, and counts every
+     up_tx_cr beat from then on.
+9    After up_rx_ready rises the fabric returns its initial credits on up_rx_cr. Beats
+     sent while the tile is in reset are lost.
+10   Every TLP has Fmt[2] = 0, and the number of halves or beats matches its header.
+===  ==============================================================================
+
+6 Routing
+=========
+
+6.1 Matching
+------------
+
+A link K matches an address when link_en[K] is set and
+base[63:20] <= address[63:20] <= limit[63:20] with the LINKK_MEM registers
+(section 8). A link K matches a bus number b when link_en[K] is set and
+secondary <= b <= subordinate with LINKK_BUS_RANGE. When several links match,
+the lowest-numbered link is taken. A link whose link_en bit is clear matches
+nothing, so after reset every link matches nothing.
+
+6.2 Decision
+------------
+
+The following table gives the output of each TLP, by its type and input. In
+it, "the match" is the link found by section 6.1, "UR" means the tile ends the
+request with an Unsupported Request completion, and "drop" means the tile
+drops the TLP and counts it in DROP_COUNT of its input. A malformed TLP
+(section 3.2) is dropped when it is P or CPL and ended with UR when it is NP,
+before any other rule.
+
+================================  =========================================  ==========================================
+TLP                               From link i                                From the uplink
+================================  =========================================  ==========================================
+MRd                               match by address, UR when the match is     match by address, UR without a match
+                                  i, uplink without a match
+MWr                               match by address, drop when the match is   match by address, drop without a match
+                                  i, uplink without a match
+IORd, IOWr                        UR                                         UR
+CfgRd0, CfgWr0                    UR                                         executed by the tile when Device equals
+                                                                             {2'b00, tile_id}, else UR
+CfgRd1, CfgWr1                    UR                                         match by target bus, UR without a match
+Cpl, CplD                         match by target bus, drop when the match   match by target bus, drop without a match
+                                  is i, uplink without a match
+Msg, MsgD                         uplink                                     match by target bus when Type[2:0] is
+                                                                             010, drop otherwise or without a match
+Other NP (MRdLk, AtomicOps,       UR                                         UR
+other types and Fmt values)
+Other P and CPL (CplLk, CplDLk,   drop                                       drop
+4 DW completions, 3 DW messages)
+================================  =========================================  ==========================================
+
+A TLP is forwarded with its header and payload unchanged. A configuration type
+1 request is forwarded as it is, without conversion to type 0. A request
+executed by the tile and a request ended with UR each produce one completion
+(section 7). A posted TLP that the tile drops produces nothing.
+
+7 Requests the Tile Ends
+========================
+
+Every non-posted request that the tile ends keeps its slot, is turned into its
+completion, and leaves through the output of its own input port as a CPL
+class TLP. A CfgWr0 executed by the tile gets a Cpl with status SC, a CfgRd0
+executed by the tile gets a CplD with one DW of data, and every request ended
+with UR gets a Cpl with status UR. The input's NP credit returns to the sender
+once the completion has left.
+
+The completion's header is 3 DW, with DW3 equal to 0 in the 128-bit header.
+Its fields are given in the following table. Bits not listed are 0.
+
+=====  ========  ==========================================================
+DW     Bits      Value
+=====  ========  ==========================================================
+DW0    [31:29]   Fmt 010 for CplD, 000 for Cpl
+DW0    [28:24]   Type 01010
+DW0    [22:20]   TC of the request
+DW0    [13:12]   Attr of the request
+DW0    [9:0]     Length 1 for CplD, 0 for Cpl
+DW1    [31:24]   Completer bus, the request's DW2[31:24] for a configuration
+                 request and 0 for any other
+DW1    [23:19]   Completer device {2'b00, tile_id}
+DW1    [15:13]   Status 000 (SC) or 001 (UR)
+DW1    [11:0]    Byte count 4
+DW2    [31:16]   Requester ID, the request's DW1[31:16]
+DW2    [15:8]    Tag, the request's DW1[15:8]
+DW2    [6:0]     Lower address, 0 for a configuration request, otherwise
+                 {address[6:2], 2'b00} taken from DW2 of a 3 DW header or
+                 DW3 of a 4 DW header
+=====  ========  ==========================================================
+
+The data DW of a CplD holds the register value with register bit n in payload
+bit n, which is bit n of up_tx_data on the uplink. Bytes whose first DW byte
+enable is 0 read as 0. On a link the CplD is one half with the data in bits
+[127:96], and a Cpl is one half with bits [127:96] zero.
+
+8 Registers
+===========
+
+8.1 Access
+----------
+
+The registers are reached only by CfgRd0 and CfgWr0 from the uplink whose
+Device field DW2[23:19] equals {2'b00, tile_id}. The Function field DW2[18:16]
+and the bus field are ignored for the match. The register byte address is
+{DW2[11:8], DW2[7:2], 2'b00}. A write takes the data DW from up_rx_data[31:0]
+and writes register bits [8j+7:8j] where first DW byte enable j is set. A
+read returns the register with disabled bytes as 0. Length and the last DW
+byte enables are ignored. An access to an unmapped address reads 0, ignores
+the write, and completes with SC.
+
+8.2 Map
+-------
+
+The registers are listed in the following table, with K from 0 to 3 for the
+links and i from 0 to 4 for the inputs. Bits not listed read 0 and ignore
+writes.
+
+==============  ====================  ==============  =====  ============================================
+Address         Name                  Access          Reset  Fields
+==============  ====================  ==============  =====  ============================================
+0x000           TILE_INFO             RO              \-     [2:0] tile_id, [15:8] window depth W,
+                                                             [23:16] slots per input less one (127)
+0x004           CONTROL               RW              0      [3:0] link_en, bit K enables routing to link K
+0x100 + 0x20K   LINKK_MEM_BASE_LO     RW              0      [31:20] base[31:20]
+0x104 + 0x20K   LINKK_MEM_BASE_HI     RW              0      [31:0] base[63:32]
+0x108 + 0x20K   LINKK_MEM_LIMIT_LO    RW              0      [31:20] limit[31:20]
+0x10C + 0x20K   LINKK_MEM_LIMIT_HI    RW              0      [31:0] limit[63:32]
+0x110 + 0x20K   LINKK_BUS_RANGE       RW              0      [7:0] secondary bus, [15:8] subordinate bus
+0x200 + 4i      DROP_COUNT_i          RO, write       0      [15:0] P and CPL TLPs dropped at input i
+                                      clears
+0x220 + 4i      UR_COUNT_i            RO, write       0      [15:0] NP requests ended with UR at input i
+                                      clears
+==============  ====================  ==============  =====  ============================================
+
+The link windows have 1 MB granularity, so base and limit are 44-bit values
+in bits [63:20]. The counters saturate at 0xFFFF. Any CfgWr0 to a counter
+clears it, whatever its byte enables and data. A TLP cut by a reset or by R
+falling is not counted. TILE_INFO reads W = 16 in the planned build.
+
+8.3 Effect of a write
+---------------------
+
+A register write takes effect for every TLP that is routed from the core cycle
+after the write on. Configuration requests are executed one at a time and
+only from the uplink, so a write and a read never meet in one cycle, and a read
+that follows a write returns the written value. At the ports this gives the
+following guarantees.
+
+* Every uplink TLP behind the write on the uplink is routed with the new value.
+* A TLP that enters any port after the write's completion has left the tile
+  is routed with the new value.
+* A TLP that enters a link port before that may be routed with either value.
+
+9 Ordering and Arbitration
+==========================
+
+Between one input and one output the tile keeps the following order:
+
+* posted TLPs stay in order
+* completions stay in order, and the completions made by the tile stay in
+  order among themselves
+* neither a non-posted request nor a completion passes an older posted TLP
+
+Every other order is free. A posted TLP may pass non-posted requests and
+completions, a completion may pass non-posted requests, and non-posted
+requests may pass one another. TLPs from different inputs, or to different
+outputs, have no order between them. A completion made by the tile has no
+order against TLPs from other inputs to the same output.
+
+The ordering window holds the W oldest TLPs of an input that it has loaded,
+in age order. Non-posted requests take at most W - 4 of its entries, so those
+that wait for credit never hold back posted TLPs or completions of the same
+input. Completions made by the tile take at most 2 entries. An input keeps
+feeding free outputs as long as the TLPs that wait for congested outputs leave
+a window entry free. A completion made by the tile needs a window entry like
+any other TLP, so it can wait behind W TLPs of its input that wait for other
+outputs, for example a configuration read from the uplink during a link reset.
+
+Each output is granted to one input at a time, and each input sends one TLP at
+a time. The beats of a TLP leave its output in consecutive cycles, so TLPs
+never interleave. Among the inputs that have a TLP for one output, priority
+rotates, and among the classes of one input, the choice rotates, so every TLP
+whose order and credits allow it is sent in bounded time.
+
+10 Latency and Throughput
+=========================
+
+The scheduler closes its loop in two core cycles, and a grant reaches the
+egress port register five core cycles later. The figures that are seen at
+the ports are listed in the following table.
+
+========================================  ============================================
+Event                                     Latency
+========================================  ============================================
+up_rx_cr beat sampled at edge e, the      first beat of that TLP driven on up_tx from
+TLP waits only for that credit            edge e + 7, when no other TLP competes
+Grant to egress port register             5 core cycles, the same for every TLP
+Back-to-back TLPs on up_tx from two or    the next TLP follows the last beat without
+more inputs                               a gap when it is waiting with credit
+========================================  ============================================
+
+Each output moves one 256-bit beat per core cycle, 204.8 Gb/s. While two or
+more inputs hold TLPs for the uplink with credit, up_tx_valid is high in every
+cycle, which the workload measures as 1000 uplink beats per 1000 cycles. An
+input delivers one beat per cycle, except that one cycle is lost when two
+consecutive beats of that input lie in the same data macro. A link output is
+limited by link_clk to one half per link cycle, and by the sop spacing rule.
+No other latency is fixed.
+
+11 Resets
+=========
+
+11.1 Core reset alone
+---------------------
+
+A core reset empties every input buffer and every queue, and returns the
+registers and counters to their reset values. TLPs inside the core are lost
+and no completion is made for them. At the ports:
+
+* up_rx_ready, up_tx_valid and up_tx_cr_valid fall at the first core_clk edge
+  after core_rst_n falls, which cuts a TLP on up_tx
+* every R falls within 4 link cycles, every link session ends (section 5.1),
+  and a TLP on a link's transmit pins is finished whole
+* a TLP arriving on a link or on the uplink is discarded
+* after the reset, every port grants its initial credits and raises its ready
+  as in section 5
+
+11.2 Link reset alone
+---------------------
+
+A link reset clears the link side of all four links. The core keeps running,
+the registers keep their values, and the uplink is not affected. At the ports:
+
+* every linkK_tx_valid, linkK_tx_fc_valid and R falls at the first link_clk
+  edge after link_rst_n falls, which cuts a TLP on a link's transmit pins
+* a TLP partly received on a link is discarded without a count
+* complete TLPs already in an input buffer stay and are forwarded once their
+  outputs have credit
+* TLPs scheduled for a link and not yet started on its pins are discarded
+* after the reset each link restarts its session as in section 5.1
+
+11.3 Core and link reset together
+---------------------------------
+
+Core and link reset together act as both of the above. No TLP survives, every
+TLP on any pin is cut, and every port restarts.
+
+11.4 Partner ready falling
+--------------------------
+
+P falling on link K acts as a restart of link K alone. R falls, the tile's
+receive and transmit sessions of link K restart, TLPs scheduled for link K are
+flushed, and complete TLPs received from link K stay in the tile. The other
+ports are not affected.
+
+11.5 Reset timing at the ports
+------------------------------
+
+Each reset asserts asynchronously. The logic behind it stops at the first
+rising edge of its clock after the reset pin falls, and a transfer sampled at
+that edge is not taken. The reset leaves through a two-flop synchronizer, so a
+port input is taken from the third rising edge of its clock at which the reset
+pin is high, or the fourth when the pin rises within the setup window of an
+edge. In scan mode the synchronizers are bypassed.
+
+No port takes a transfer while the logic behind it is in reset. The first
+transfers that the tile takes after a reset are up_rx_cr beats and
+linkK_rx_fc updates (the latter subject to section 5.1), and then TLPs from
+the first cycle in which the port's ready is high.
+
+Each reset has a minimum length that covers the synchronizers, the clock
+crossing handshakes and the pipeline that it clears. The lengths are derived
+in the tl_tile Specification, section 9.5. A shorter reset leaves the tile's
+state unspecified.
+
+12 Meeting Requests
+===================
+
+The following table gives the outcome wherever two requests can meet on one
+address or resource, or states that the order is free.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Two or more inputs have a TLP for one output in the same cycle
+     - One is granted, by rotating priority. The order between the inputs is
+       free, and the TLPs never interleave.
+   * - One input has TLPs for several free outputs
+     - The input sends one TLP at a time. Which output goes first is free
+       within the order of section 9.
+   * - A credit arrives and a grant of the same class and output happens on
+       one edge
+     - Both take effect. The grant is checked against the credit before the
+       new one, and the new credit can be spent from two edges after it was
+       registered.
+   * - Partner updates of one class arrive in consecutive link cycles
+     - The newest replaces a waiting one. The tile may skip intermediate
+       limits and never returns to a limit older than one it has used.
+   * - A register write and a register read
+     - They cannot meet. Configuration requests run one at a time from the
+       uplink, in their arrival order.
+   * - A register write and a TLP routed by that register
+     - Section 8.3.
+   * - A counter event and a clearing write in the same cycle
+     - The order is free. The counter reads 0 or 1 afterwards.
+   * - A counter event and a read of that counter
+     - The read returns the count before or after the event.
+   * - A counter at 0xFFFF and a new event
+     - The counter stays at 0xFFFF.
+   * - A TLP from the uplink and a TLP from a link to the same link output
+     - Rotating priority between the two inputs, order free.
+   * - A completion made by the tile and forwarded completions for the same
+       output
+     - Order free between inputs. The completions made for one input stay in
+       order.
+   * - R rises while the partner has TLPs waiting
+     - The tile takes a half from the first cycle with R high.
+   * - P rises while the tile has TLPs for link K
+     - They are sent after the transmit session starts and a partner update
+       with credit has been used.
+   * - up_rx_ready rises while the fabric has TLPs waiting
+     - The tile takes a beat from the first cycle with up_rx_ready high.
+   * - A core reset while a TLP crosses from a link into the core
+     - The TLP is lost.
+   * - A core reset while a TLP is on a link's transmit pins
+     - The TLP is finished whole. The partner discards it when R fell before
+       its last half.
+   * - A link reset while a TLP is on a link's receive or transmit pins
+     - A partial TLP received is discarded. A TLP on the transmit pins is cut
+       at the next edge together with R, and the partner discards it.
+   * - A link reset while a TLP crosses from the core into a link
+     - The TLP is discarded, and no fragment of it is sent after the reset.
+   * - A core reset while a TLP is on the uplink
+     - Received beats are discarded. A TLP on up_tx is cut at the first edge
+       together with up_rx_ready, and the fabric discards it.
+   * - P falls while a TLP is on a link's transmit pins
+     - The TLP may be finished or cut. The first half after P rises again is
+       a sop half of the new session.
+   * - A slot is freed on an input in the same cycle as a TLP arrives there
+     - Both take effect. At most one new credit is granted per cycle and
+       input.
