@@ -45,8 +45,20 @@ module clk_rst (
         .rst_out_n (link_rst_sync_n)
     );
 
-    // Synchronizers bypassed in scan shift
-    assign core_rst_n = scan_mode ? core_rst_pin_n : core_rst_sync_n;
-    assign link_rst_n = scan_mode ? link_rst_pin_n : link_rst_sync_n;
+    // Synchronizers bypassed in scan shift. The kit-cell multiplexer lets
+    // case analysis on scan_mode cut the raw pin from every flop in func.
+    clk_mux u_core_rst_mux (
+        .clk0    (core_rst_sync_n),
+        .clk1    (core_rst_pin_n),
+        .sel     (scan_mode),
+        .clk_out (core_rst_n)
+    );
+
+    clk_mux u_link_rst_mux (
+        .clk0    (link_rst_sync_n),
+        .clk1    (link_rst_pin_n),
+        .sel     (scan_mode),
+        .clk_out (link_rst_n)
+    );
 
 endmodule
