@@ -141,7 +141,7 @@ module slot_alloc (
 
     // Rotating pick of one class a cycle
     reg  [1:0]   pick;
-    wire         issue = |eligible;
+    wire         offer = |eligible;
 
     always @(*) begin
         case (turn)
@@ -192,7 +192,7 @@ module slot_alloc (
         for (c = 0; c < 3; c = c + 1) begin : g_class
             wire       alloc_hit  = take & (alloc_class == c);
             wire       paid       = alloc_hit & ~restart & (advertised[c] != 6'd0);
-            wire       issue_hit  = issue & (pick == c);
+            wire       offer_hit  = offer & (pick == c);
             wire       free_drop  = drop_free_valid & (drop_free_class == c);
             wire       free_read  = read_free_valid & (read_class == c);
             wire [8:0] own_grant  = data_grant(advertised[c], data_adv[c]);
@@ -212,15 +212,15 @@ module slot_alloc (
                     held[c]       <= 8'd0;
                     reached[c]    <= 1'b0;
                 end else begin
-                    held[c] <= issue_hit ? held_after + 8'd1 : held_after;
+                    held[c] <= offer_hit ? held_after + 8'd1 : held_after;
 
                     if (restart) begin
                         advertised[c] <= 6'd0;
                         data_adv[c]   <= 9'd0;
                         reached[c]    <= 1'b0;
                     end else begin
-                        advertised[c] <= issue_hit ? adv_after + 6'd1 : adv_after;
-                        data_adv[c]   <= issue_hit ? data_more : data_after;
+                        advertised[c] <= offer_hit ? adv_after + 6'd1 : adv_after;
+                        data_adv[c]   <= offer_hit ? data_more : data_after;
                         if (advertised[c] == HDR_TARGET) begin
                             reached[c] <= 1'b1;
                         end
@@ -235,8 +235,8 @@ module slot_alloc (
             unpromised <= 8'd128;
             turn       <= 2'd0;
         end else begin
-            unpromised <= issue ? unpromised_after - 8'd1 : unpromised_after;
-            if (issue) begin
+            unpromised <= offer ? unpromised_after - 8'd1 : unpromised_after;
+            if (offer) begin
                 turn <= (pick == 2'd2) ? 2'd0 : pick + 2'd1;
             end
         end
@@ -245,7 +245,7 @@ module slot_alloc (
     assign adv_init_done = &reached;
 
     // ------------------------------------------------------------------------
-    // Credit return and cumulative limits, one cycle behind the issue
+    // Credit return and cumulative limits, one cycle behind the offer
     // ------------------------------------------------------------------------
     reg  [7:0]   hdr_limit  [0:2];
     reg  [11:0]  data_limit [0:2];
@@ -258,7 +258,7 @@ module slot_alloc (
             cr_data  <= 4'd0;
             cr_grant <= 9'd0;
         end else begin
-            cr_valid <= issue;
+            cr_valid <= offer;
             cr_class <= pick;
             cr_data  <= beat_data;
             cr_grant <= grant;

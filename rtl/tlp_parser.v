@@ -84,7 +84,7 @@ module tlp_parser #(
     localparam [4:0] TYPE_CPL   = 5'b01010;
 
     // ------------------------------------------------------------------------
-    // Header field helpers
+    // Header field functions
     // ------------------------------------------------------------------------
     function [1:0] credit_class;
         input       with_data;

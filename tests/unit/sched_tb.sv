@@ -1019,7 +1019,7 @@ module sched_tb #(
         wait_drained(400, "NP cap");
     endtask
 
-    // Review R4 and issue 5 case 3: one grant a cycle from one input to one output
+    // Review R4 and C3: one grant a cycle from one input to one output
     task automatic test_back_to_back();
         int first;
         int last;
@@ -1051,9 +1051,9 @@ module sched_tb #(
         $display("    %0d grants from input 0 in %0d cycles, %0d uplink beats in %0d cycles",
                  grants_by_in[0], last - first + 1, up_beats, up_last - up_first + 1);
         if (grants_by_in[0] != 1000 || last - first + 1 != 1000)
-            fail("issue 5 case 3: not one grant a cycle");
+            fail("review C3: not one grant a cycle");
         if (up_beats != 1000 || up_last - up_first + 1 != 1000)
-            fail("issue 5 case 3: uplink not one beat a cycle");
+            fail("review C3: uplink not one beat a cycle");
     endtask
 
     // A credit returned at edge e is granted at edge e+2
@@ -1109,7 +1109,7 @@ module sched_tb #(
         wait_drained(50, "credit timing uplink");
     endtask
 
-    // Issue 5 case 2: a link output stays busy for the TLP's FIFO entries
+    // Review C2: a link output stays busy for the TLP's FIFO entries
     task automatic test_link_busy();
         int gap_bad;
         start("link output busy for entries");
@@ -1132,7 +1132,7 @@ module sched_tb #(
                 gap_bad++;
         $display("    link 1: %0d grants, uplink: %0d grants, %0d gaps off", grant_count[1], grant_count[4], gap_bad);
         if (gap_bad != 0)
-            fail("issue 5 case 2: grants not spaced by entries (link) or beats (uplink)");
+            fail("review C2: grants not spaced by entries (link) or beats (uplink)");
     endtask
 
     // Wavefront fairness under a five-cycle output period
