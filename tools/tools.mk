@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------------
+# tools.mk    Tool commands for synthesis, layout, simulation, equivalence
+# ----------------------------------------------------------------------------
+
+# ============================================================================
+# Tools and common settings
+# ============================================================================
+
+GATESYN   ?= gatesyn
+LAYPNR    ?= /usr/local/bin/laypnr
+POPPY     ?= poppy
+EQCHECK   ?= eqcheck
+THREADS   ?= 4
+BUILD     ?= build
+
+TOP        = tl_tile
+RTL_FILES  = $(sort $(wildcard rtl/*.v))
+KIT_DIR    = $(FLOW_HOME)/platforms/asap7
+
+export GATESYN EQCHECK
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+
+SYNTH_DIR     = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC    ?= constraints/func.sdc
+SYNTH_CMD     = $(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl \
+                $(SYNTH_DIR) $(THREADS) $(SYNTH_SDC)
+
+$(SYNTH_NETLIST): $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl tools/liberty.tcl
+	rm -rf $(SYNTH_DIR)
+	mkdir -p $(SYNTH_DIR)
+	$(SYNTH_CMD) > $(SYNTH_DIR)/synth.log 2>&1 || (tail -20 $(SYNTH_DIR)/synth.log; exit 1)
+	cat $(SYNTH_DIR)/summary.txt
+
+synth: $(SYNTH_NETLIST)
+
+# ============================================================================
+# Place and route
+# ============================================================================
+
+# The stock flow runs on laypnr from the synthesized netlist, which its
+# synth step only copies. Later calls name the copy and its constraints as
+# old files, or every stage would run again. The barred cells go on the
+# command line, since the platform sets its own list after the design's
+# configuration. SDFH stays free there, so that scan flops can be sized.
+PNR_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+FLOW_CONFIG  ?= flow/config.mk
+PNR_DIR       = $(BUILD)/pnr
+PNR_RESULTS   = $(abspath $(PNR_DIR))/results/asap7/$(TOP)/base
+PNR_TARGET   ?= finish
+PNR_CMD       = $(MAKE) -f $(FLOW_HOME)/Makefile \
+                DESIGN_CONFIG=$(abspath $(FLOW_CONFIG)) \
+                WORK_HOME=$(abspath $(PNR_DIR)) \
+                OPENROAD_EXE=$(LAYPNR) \
+                SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
+                NUM_CORES=$(THREADS) \
+                DONT_USE_CELLS='$(PNR_DONT_USE)'
+
+PNR_NETLIST   = $(PNR_RESULTS)/1_2_yosys.v
+
+$(PNR_NETLIST): $(SYNTH_NETLIST)
+	mkdir -p $(PNR_DIR)
+	$(PNR_CMD) synth
+
+pnr: $(PNR_NETLIST)
+	$(PNR_CMD) -o $(PNR_NETLIST) -o $(PNR_RESULTS)/1_2_yosys.sdc $(PNR_TARGET)
+
+# Netlist of a layout stage, such as 3_place.odb.v
+$(PNR_RESULTS)/%.odb.v: $(PNR_RESULTS)/%.odb
+	$(PNR_CMD) -o $(PNR_NETLIST) -o $(PNR_RESULTS)/1_2_yosys.sdc $(notdir $@)
+
+# ============================================================================
+# Simulation
+# ============================================================================
+
+# RTL runs with the kit's cell models. A netlist runs with models written
+# from the slow Liberty, which lack the clock gates that the kit's file gives.
+SIM_TOP    ?= $(TOP)_tb
+SIM_BENCH  ?= $(sort $(wildcard tb/*.sv tb/*.v))
+SIM_SEED   ?= 1
+SIM_ARGS   ?=
+SIM_DIR     = $(BUILD)/sim
+SIM_MODELS  = $(sort $(wildcard sim/*.v))
+KIT_CELLS   = $(foreach file,$(sort $(wildcard $(KIT_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_TT_*.v)),-v $(file))
+GATE_CELLS  = $(SIM_DIR)/cells.v
+SIM_FLAGS   = --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(THREADS) $(SIM_ARGS)
+
+SIM_CMD      = $(POPPY) sim $(SIM_FLAGS) $(KIT_CELLS) $(SIM_BENCH) $(SIM_MODELS) $(RTL_FILES)
+SIM_GATE_CMD = $(POPPY) sim $(SIM_FLAGS) $(GATE_CELLS) $(KIT_CELLS) $(SIM_BENCH) $(SIM_MODELS)
+
+$(GATE_CELLS): tools/liberty.tcl
+	mkdir -p $(SIM_DIR)
+	$(GATESYN) models $(shell tclsh tools/liberty.tcl) -o $@ 2> $(SIM_DIR)/models.log
+
+sim:
+	$(SIM_CMD)
+
+sim-synth: $(GATE_CELLS) $(SYNTH_NETLIST)
+	$(SIM_GATE_CMD) $(SYNTH_NETLIST)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+
+# Both netlists are proved against the RTL, with the synthesis stages as
+# hints. PLACED_NETLIST is the last netlist of the layout, by default the
+# one of global and detailed placement.
+EQUIV_DIR       = $(BUILD)/equiv
+PLACED_NETLIST ?= $(PNR_RESULTS)/3_place.odb.v
+EQUIV_CMD       = tclsh tools/equiv.tcl
+
+equiv-synth: $(SYNTH_NETLIST)
+	$(EQUIV_CMD) $(EQUIV_DIR)/synth $(SYNTH_NETLIST) $(SYNTH_DIR)/stages $(THREADS)
+
+equiv-place: $(SYNTH_NETLIST) $(PLACED_NETLIST)
+	$(EQUIV_CMD) $(EQUIV_DIR)/place $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(THREADS)
+
+.PHONY: synth pnr sim sim-synth equiv-synth equiv-place
