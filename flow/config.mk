@@ -1,0 +1,102 @@
+# ----------------------------------------------------------------------------
+# config.mk    Flow settings of tl_tile, by stage
+# ----------------------------------------------------------------------------
+
+TL_FLOW_DIR    := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
+TL_PROJECT_DIR := $(patsubst %/,%,$(dir $(TL_FLOW_DIR)))
+
+export PLATFORM               = asap7
+export DESIGN_NAME            = tl_tile
+export DESIGN_NICKNAME        = tl_tile
+
+# ----------------------------------------------------------------------------
+# Netlist and constraints
+# ----------------------------------------------------------------------------
+
+# The place-and-route program (OPENROAD_EXE) and the synthesized netlist
+# (SYNTH_NETLIST_FILES) are given on make's command line by tools/.
+export VERILOG_FILES          = $(sort $(wildcard $(TL_PROJECT_DIR)/rtl/*.v))
+export SDC_FILE               = $(TL_PROJECT_DIR)/constraints/func.sdc
+
+# DONT_USE_CELLS goes on make's command line, because the platform's config.mk
+# sets it after this file:
+#   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*"
+# DFFHQx4 has no scan twin. SDFH stays usable so that scan flops can be sized.
+
+# ----------------------------------------------------------------------------
+# Libraries and corners
+# ----------------------------------------------------------------------------
+
+# The first Vt gives the flops, taps, ties and hold buffers
+export ASAP7_USE_VT           = RVT LVT SLVT
+
+export CORNER                 = WC
+export CORNERS                = WC BC
+
+TL_MACRO_LIBS                 = $(PLATFORM_DIR)/lib/NLDM/fakeram7_256x256.lib \
+                                $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export WC_LIB_FILES           = $(WC_NLDM_LIB_FILES) $(TL_MACRO_LIBS)
+export BC_LIB_FILES           = $(BC_NLDM_LIB_FILES) $(TL_MACRO_LIBS)
+
+export ADDITIONAL_LEFS        = $(PLATFORM_DIR)/lef/fakeram7_256x256.lef \
+                                $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef
+export ADDITIONAL_LIBS        = $(TL_MACRO_LIBS)
+
+# The register files have no layout
+export GDS_ALLOW_EMPTY        = fake.*
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# The outline is computed by floorplan.tcl from the netlist until RTL freeze;
+# DIE_AREA and CORE_AREA then take the frozen figures here.
+export TL_TARGET_UTILIZATION  = 52
+export TL_ASPECT_RATIO        = 1.4
+export TL_MACRO_HALO          = 5
+export TL_SOUTH_BAND          = 120
+
+export PRE_FLOORPLAN_TCL      = $(TL_FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL     = $(TL_FLOW_DIR)/scan_swap.tcl
+export IO_CONSTRAINTS         = $(TL_FLOW_DIR)/pins.tcl
+export MACRO_PLACEMENT_TCL    = $(TL_FLOW_DIR)/floorplan.tcl
+export MACRO_PLACE_HALO       = $(TL_MACRO_HALO) $(TL_MACRO_HALO)
+export MACRO_ROWS_HALO_X      = $(TL_MACRO_HALO)
+export MACRO_ROWS_HALO_Y      = $(TL_MACRO_HALO)
+export PDN_TCL                = $(TL_FLOW_DIR)/pdn.tcl
+
+# Link pins on M5 and M7 at the south edge, uplink pins at the north edge,
+# test and static pins on M4 and M6 at the west edge
+export IO_PLACER_H            = M4 M6
+export IO_PLACER_V            = M5 M7
+export PLACE_PINS_ARGS        = -min_distance 2 -min_distance_in_tracks -corner_avoidance 10
+
+# M1 holds the cells' pins and rails, so signals start on M2; M8 and M9 carry
+# only the power mesh.
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+# The south band holds the link FIFOs at about 60%
+export PLACE_DENSITY          = 0.60
+export POST_GLOBAL_PLACE_TCL  = $(TL_FLOW_DIR)/scan_stitch.tcl
+export SKIP_REPORT_METRICS    = 1
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# Port budgets count from the built tree, so timing is repaired in POST_CTS_TCL
+# after the constraints are read again; SDC_FILE is unset by then.
+export TL_SDC_FILE            = $(SDC_FILE)
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(TL_FLOW_DIR)/post_cts.tcl
+
+# ----------------------------------------------------------------------------
+# Final report
+# ----------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL   = $(TL_FLOW_DIR)/layer_rc.tcl

@@ -1,0 +1,64 @@
+# ----------------------------------------------------------------------------
+# scan_swap.tcl    Swap every plain flop for its scan twin
+# ----------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# Scan enable net
+set scan_en_net [[$block findBTerm scan_en] getNet]
+if {$scan_en_net eq "NULL"} {
+  set scan_en_net [odb::dbNet_create $block scan_en]
+  [$block findBTerm scan_en] connect $scan_en_net
+}
+
+# Swap
+# SDFH has only QN, like DFFHQN, so the function is kept with SE low and the
+# chains invert at every stage. No scan flop has an asynchronous clear, so the
+# reset synchronizers keep their flops and stay off the chains.
+set swapped  0
+set excluded {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[$master isBlock] || ![$master isSequential]} {
+    continue
+  }
+  if {![string match DFFHQNx* $master_name]} {
+    if {![string match ICG* $master_name]} {
+      lappend excluded [list [$inst getName] $master_name]
+    }
+    continue
+  }
+
+  set twin [$db findMaster [string map {DFFHQN SDFH} $master_name]]
+  if {$twin eq "NULL"} {
+    utl::error FLW 901 "No scan twin for $master_name ([$inst getName])"
+  }
+
+  set name [$inst getName]
+  set pin_nets {}
+  foreach pin {CLK D QN} {
+    lappend pin_nets $pin [[$inst findITerm $pin] getNet]
+  }
+  odb::dbInst_destroy $inst
+
+  set scan_flop [odb::dbInst_create $block $twin $name]
+  foreach {pin net} $pin_nets {
+    if {$net ne "NULL"} {
+      [$scan_flop findITerm $pin] connect $net
+    }
+  }
+  [$scan_flop findITerm SE] connect $scan_en_net
+  incr swapped
+}
+
+# Report
+puts "scan_swap: $swapped flops swapped to scan flops"
+puts "scan_swap: [llength $excluded] sequential cells kept off the chains"
+set report [open $::env(REPORTS_DIR)/scan_excluded.txt w]
+foreach entry $excluded {
+  puts "  [lindex $entry 0] ([lindex $entry 1])"
+  puts $report [join $entry "\t"]
+}
+close $report
