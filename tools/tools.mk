@@ -19,6 +19,13 @@ KIT_DIR    = $(FLOW_HOME)/platforms/asap7
 
 export GATESYN EQCHECK
 
+# Every program the flow needs, with its version in the log
+tools-check:
+	@for tool in $(GATESYN) $(LAYPNR) $(POPPY) $(EQCHECK); do \
+	    command -v $$tool >/dev/null 2>&1 || { echo "missing: $$tool"; exit 1; }; \
+	    echo "$$tool: $$($$tool --version 2>&1 | head -1)"; \
+	done
+
 # ============================================================================
 # Synthesis
 # ============================================================================
@@ -118,4 +125,4 @@ equiv-synth: $(SYNTH_NETLIST)
 equiv-place: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(EQUIV_CMD) $(EQUIV_DIR)/place $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(THREADS)
 
-.PHONY: synth pnr sim sim-synth equiv-synth equiv-place
+.PHONY: tools-check synth pnr sim sim-synth equiv-synth equiv-place
