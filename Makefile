@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# Makefile    Build, check and hand-off targets of tl_tile
+# ----------------------------------------------------------------------------
+
+BUILD ?= build
+
+include tools/tools.mk
+
+SIGNOFF        = signoff
+SIGNOFF_CONFIG = signoff/tl_tile.toml
+
+.PHONY: all model bench floorplan place ci ci-bench ci-place ci-equiv ci-early \
+        ci-floorplan export-stage picture clean
+
+all: place
+
+# ============================================================================
+# Protocol models (outside CI)
+# ============================================================================
+
+model:
+	$(MAKE) -C model
+
+# ============================================================================
+# Function
+# ============================================================================
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/bench
+
+# ============================================================================
+# Layout stages
+# ============================================================================
+
+PNR_FIXED   = -o $(PNR_NETLIST) -o $(PNR_RESULTS)/1_2_yosys.sdc
+EXPORT_DIR  = $(BUILD)/export
+
+floorplan: $(PNR_NETLIST)
+	$(PNR_CMD) $(PNR_FIXED) do-floorplan
+
+place: floorplan
+	$(PNR_CMD) $(PNR_FIXED) do-place
+
+# DEF and netlist of a stage, e.g. make export-stage STAGE=3_place
+STAGE ?= 3_place
+export-stage:
+	mkdir -p $(EXPORT_DIR)
+	$(PNR_CMD) $(PNR_FIXED) run RUN_SCRIPT=$(abspath flow/export.tcl) \
+	    ODB_FILE=$(PNR_RESULTS)/$(STAGE).odb \
+	    DEF_FILE=$(abspath $(EXPORT_DIR))/$(STAGE).def \
+	    VERILOG_FILE=$(abspath $(EXPORT_DIR))/$(STAGE).v
+
+# ============================================================================
+# Continuous integration
+# ============================================================================
+
+ci: ci-bench synth ci-place ci-equiv ci-early ci-floorplan
+
+ci-bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/ci_bench
+
+# CI ends with placement: scan chains are stitched after global placement,
+# and the halos hold only once detailed placement has legalized the cells.
+ci-place: place
+	$(MAKE) export-stage STAGE=3_place
+
+ci-equiv:
+	$(MAKE) equiv-place PLACED_NETLIST=$(EXPORT_DIR)/3_place.v
+
+ci-early:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(EXPORT_DIR)/3_place.def --out $(BUILD)/signoff/ci_early
+
+ci-floorplan:
+	$(PNR_CMD) $(PNR_FIXED) run OPENROAD_EXE=$$(command -v openroad) \
+	    RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
+	    CHECK_DEF=$(abspath $(EXPORT_DIR))/3_place.def
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+picture:
+	$(PNR_CMD) $(PNR_FIXED) run OPENROAD_EXE=$$(command -v openroad) \
+	    RUN_SCRIPT=$(abspath scripts/picture.tcl) \
+	    PICTURE_DEF=$(abspath $(EXPORT_DIR))/$(STAGE).def \
+	    PICTURE_PNG=$(abspath doc/layout_$(STAGE).png)
+
+clean:
+	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/export $(BUILD)/equiv $(BUILD)/signoff
