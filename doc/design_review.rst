@@ -9,10 +9,17 @@ The plan was reviewed twice before design work, each time from the
 requirements and the plan alone, by working concrete cases through it. The
 first review gave R1 to R14 and the second, on the corrected plan, gave cases
 C1 to C6. Every finding was fixed in the plan, except R13, which showed no
-fault of the plan as written. The runs named below are the testbench runs
-(+test=...), the two protocol models (messages, and the scheduler pipeline
-cycle by cycle) and the implementation flow. The findings are listed in the
-following table.
+fault of the plan as written. One more finding, L1, came from the link unit
+bench after the RTL was written, and its fix changed the tl_tile Interface
+Specification. Where the RTL as built makes a fix differently from the plan
+as reviewed, the fix column gives the design as built.
+
+The checks named below are the testbench runs (+test=workload,
+uplink_to_link, mixed, config, credits, reuse, reset_core, reset_link and
+partner_reset), the scheduler unit bench, the ingress unit bench and the link
+unit bench, the two protocol models (the message model, and the pipeline
+model of the scheduler pipeline cycle by cycle) and the implementation flow.
+The findings are listed in the following table.
 
 .. list-table::
    :header-rows: 1
@@ -30,9 +37,10 @@ following table.
        returns NP credit.
      - high
      - The window loads the oldest queue head, but NP entries take at most
-       W - 4 entries. Age is load order.
-     - Message model. +test=credits with NP credit withheld while P and CPL
-       must pass.
+       W - 4 entries, 4 at the depth W = 8 set after the first synthesis.
+       Age is load order.
+     - The message model. The scheduler unit bench. +test=credits with NP
+       credit withheld while P and CPL must pass.
    * - R2
      - A CfgWr0 to the tile gets no completion, an unroutable MRd or a type 0
        request for another device is dropped silently, and a configuration
@@ -42,8 +50,8 @@ following table.
        completion in the request's own slot (SC, CplD with the register, or
        UR), sent back through the crossbar diagonal. Posted TLPs are dropped
        and counted.
-     - +test=config, with each kind of ended request checked for its
-       completion.
+     - The ingress unit bench. +test=config, with each kind of ended request
+       checked for its completion.
    * - R3
      - A half-wide TX FIFO written with two or three halves a core cycle moves
        its Gray pointer by more than one, and the link side can read a half
@@ -51,26 +59,30 @@ following table.
      - high
      - Link FIFOs hold 256-bit entries, a TLP starts a new entry, and each
        pointer moves at most one entry per edge. TX 16 and RX 8 entries.
-     - Assertion in every run that a published pointer changes by one bit at
-       most. +test=mixed at several clock phases. Crossing check of the flow.
+     - RTL assertion in every run that a published pointer changes by one
+       bit at most. The link unit bench. +test=mixed at several clock phases.
+       Crossing check of the flow.
    * - R4
      - A header-only MRd granted at g is still named by the candidates
        registered at g and g+1, is granted twice, and the window clears the
        wrong entry.
      - high
-     - S2 masks a candidate granted on either of the last two edges, an input
-       is busy at least one cycle a TLP, and the window clears an entry one
-       edge after its grant.
-     - Pipeline model. +test=mixed with back-to-back header-only requests,
-       the scoreboard rejecting duplicates.
+     - S1 leaves out the entry granted on the last edge, and the window
+       clears an entry one edge after its grant. In the group granted on the
+       last edge, S2 takes the second rank, so an entry granted two edges
+       back is no longer a candidate. An input is busy at least one cycle a
+       TLP.
+     - The pipeline model. The scheduler unit bench. +test=mixed with
+       back-to-back header-only requests, the scoreboard rejecting
+       duplicates.
    * - R5
      - The kit's model of the data macro ORs each write into the old contents
        and starts unknown, so a reused slot returns the OR of old and new data.
      - high
      - The project models both macros itself, with a plain write, the kit's
        read timing and an unknown output when not enabled.
-     - +test=reuse with all-ones then all-zeros payloads, on the RTL and both
-       netlists.
+     - The ingress unit bench. +test=reuse with all-ones then all-zeros
+       payloads, on the RTL and both netlists.
    * - R6
      - A core reset alone restarts the slot counts at zero while a link
        partner keeps its cumulative counts, the scheduler's consumed counts
@@ -79,10 +91,12 @@ following table.
      - high
      - A rising ready restarts flow control in both directions, and a core
        reset drops every ready. link_tx starts a TLP only when it is whole in
-       the FIFO and finishes it before its FIFO half resets. The fabric
-       discards a partial TLP when ready falls.
+       the FIFO, only while its own ready is high (L1), and finishes it
+       before the FIFO is flushed. The fabric discards a partial TLP when
+       ready falls, and uplink credits are counted only while up_rx_ready is
+       high.
      - +test=reset_core in mid-traffic, link monitors checking whole TLPs and
-       credits after the restart.
+       credits after the restart. The link unit bench.
    * - R7
      - The macros' 50 ps input hold applies at FF, where a register beside
        the pin has 45 to 55 ps clock-to-output. With balanced clocks about
@@ -97,8 +111,8 @@ following table.
      - An 80 um south band holds about 24,500 FIFO flip-flops and their
        multiplexers at about 74% density before the tree and repair.
      - high
-     - South band about 120 um tall at about 60% density, outline re-derived
-       at about 265 x 370 um.
+     - South band 120 um tall at a placement density of 60%. The outline is
+       computed from the synthesized netlist.
      - Flow run, placement density and global-route overflow of the south
        band.
    * - R9
@@ -106,11 +120,12 @@ following table.
        half mid-TLP, and the later halves form a fragment sent first when the
        link returns.
      - medium
-     - Grants to the links stop from the synchronized reset, the core half
-       discards writes until the next sop and is released after the egress
-       pipeline drains, and the minimum link reset covers the pipeline.
+     - Grants to the links stop from the synchronized reset, and the core
+       half discards writes until the next sop. It is released only after a
+       drain of 16 core cycles that link_tx counts itself, so the minimum link
+       reset need not cover the pipeline.
      - +test=reset_link in each cycle of an egress transfer, link monitors
-       checking TLP integrity.
+       checking TLP integrity. The link unit bench.
    * - R10
      - A partner update in every link cycle changes a toggle-qualified value
        while the core loads it, and 0x7F to 0x80 can be captured as 0xFF.
@@ -118,7 +133,8 @@ following table.
      - Limits cross by request and acknowledge, and the newest limit of a
        class replaces a waiting one.
      - +test=credits with an update in every link cycle, the scoreboard
-       checking the partner's limits. Crossing check of the flow.
+       checking the partner's limits. The link unit bench. Crossing check of
+       the flow.
    * - R11
      - One read cycle in two reading one line of one TLP gives 0.5 beat a
        cycle for single-beat TLPs. Completions from the uplink for two links
@@ -132,8 +148,9 @@ following table.
      - The S2 path at SS (debit, subtract, 12-bit compare, masks, 6x6
        wavefront and window removal) takes about 1,590 ps against 1,210 ps.
      - medium
-     - Registered credit flags updated with the grant, window removal one
-       edge after the grant, and a 5x5 arbiter.
+     - Registered credit flags, computed from the last edge's grant with a
+       fixed debit for a grant of the same edge, window removal one edge
+       after the grant, and a 5x5 arbiter.
      - Flow run, placed timing at SS with the worst S1 and S2 paths.
    * - R13
      - Taken as flow control, a registered ready lets an 8-half RX FIFO accept
@@ -141,8 +158,9 @@ following table.
      - medium
      - No fault. Ready is not flow control and the core side never stalls.
        The FIFO holds 8 entries of two halves with at most five in flight.
-     - Assertion in every run that the RX FIFO never overflows, at the worst
-       clock phases in +test=workload and +test=mixed.
+     - RTL assertion in every run that the RX FIFO never overflows, at the
+       worst clock phases in +test=workload and +test=mixed. The link unit
+       bench.
    * - R14
      - The 440 ps and 550 ps inside the tile left out the setup uncertainty.
      - low
@@ -155,21 +173,27 @@ following table.
      - high
      - After a restart only free slots are granted, and occupied slots are
        granted again as they free.
-     - Message model. +test=reset_link with a full input buffer.
+     - The message model. The ingress unit bench. +test=reset_link with a
+       full input buffer.
    * - C2
      - A TLP with a 3 DW header and 32 DW of payload takes four beats but five
        TX FIFO entries. With the link output busy for the beats only, the next
        TLP reaches link_tx while it writes the last entry.
      - high
      - A link output stays busy for the TLP's FIFO entries.
-     - Pipeline model. +test=mixed with back-to-back maximum TLPs to one link.
+     - The pipeline model. The scheduler unit bench. +test=mixed with
+       back-to-back maximum TLPs to one link.
    * - C3
      - With one candidate for each output and class, the two-edge mask hides
        the next entry, and header-only TLPs from one input reach one output at
        one in three cycles.
      - medium
-     - S1 gives the three oldest allowed entries for each output and class.
-     - Pipeline model. +test=uplink_to_link rate.
+     - S1 marks the two oldest entries of each output and class by a rank
+       bit, and S2 takes the second rank in the group granted on the last
+       edge (R4). One input then sends one single-beat TLP a cycle to one
+       output.
+     - The pipeline model. The scheduler unit bench. +test=uplink_to_link
+       rate.
    * - C4
      - Completions made by the tile share the completion queue and window
        entries. When their own output has no CPL credit they fill the window
@@ -177,23 +201,40 @@ following table.
      - high
      - Tile completions have their own queue and take at most 2 window
        entries.
-     - Message model. +test=config with a burst of ended requests while the
-       own output's CPL credit is withheld.
+     - The message model. The scheduler unit bench. +test=config with a
+       burst of ended requests while the own output's CPL credit is
+       withheld.
    * - C5
      - Resetting one side of an asynchronous FIFO while the other runs makes
        the running side see a pointer jump, so it reads stale entries or
        loses written ones.
      - high
-     - The side in reset stops the other through a synchronized request, and
-       the pointers and handshake flops clear after its acknowledge. The
-       handshake is counted in the minimum reset length.
+     - Each FIFO is flushed by request and acknowledge. The core side
+       requests, the link side stops and acknowledges, and the pointers and
+       handshake flops clear after the acknowledge. The flush flops take
+       their own domain's reset as a trigger of the handshake and are forced
+       directly only when both resets are asserted. The minimum reset lengths
+       cover the handshake from any start state.
      - +test=reset_core and +test=reset_link, with resets in each cycle of a
-       transfer between the clocks.
+       transfer between the clocks. The link unit bench.
    * - C6
      - The partner drops its ready while TLPs for it wait in the TX FIFO. When
        it returns they are sent against its new limits with the old consumed
        counts, or as a fragment.
      - high
-     - On the partner's ready falling, grants to that link stop, its egress
-       path and TX FIFO are flushed, and counting restarts from zero.
-     - +test=partner_reset in mid-traffic.
+     - When the partner's ready falls, the tile's ready falls one link cycle
+       later and the session ends. Grants to that link stop, its egress path
+       and TX FIFO are flushed, counting restarts from zero, and partner
+       updates are dropped for 5 link cycles.
+     - +test=partner_reset in mid-traffic. The link unit bench.
+   * - L1
+     - The tile may transmit while its own ready is low. A partner reset drops
+       the tile's ready, the partner's ready rises, and the tile transmits
+       while its ready is still low. A core reset then zeroes the consumed
+       counts while the tile's ready is already low, so the partner never
+       restarts its limits and the tile overruns it.
+     - high
+     - The tile transmits only while its own ready is high, so every transmit
+       session ends with that ready falling, on which the partner restarts
+       its limits.
+     - The link unit bench, test partner_core. +test=partner_reset.

@@ -200,9 +200,10 @@ Register        DW2[11:2]          Register DW number of a configuration request
 
 The class of a TLP follows from Type and Fmt. It is CPL when Type[4:1] is
 0101, P when Type[4:3] is 10 or when Type is 00000 with Fmt[1] set, and NP
-otherwise. Senders charge credits by the same rule. Fmt[2] (TLP prefix) is
-never sent to the tile. The types that the tile handles are listed in the
-following table. Section 6 gives where each goes.
+otherwise. The tile sorts every TLP into its queues and charges its credits
+by this rule, and senders charge credits by the same rule. Fmt[2] (TLP
+prefix) is never sent to the tile. The types that the tile handles are listed
+in the following table. Section 6 gives where each goes.
 
 ================  =========  =====  =====
 TLP               Fmt        Type   Class
@@ -235,7 +236,9 @@ Data beats      ceil(len / 8)         256-bit payload beats, 0 to 4
 Uplink beats    max(1, data beats)    Cycles on the uplink, 1 to 4
 ==============  ====================  ===============================================
 
-Every TLP takes one header credit of its class.
+Every TLP takes one header credit of its class. A malformed TLP (section 3.2)
+is charged in the same way, as its sender charges it, with a Length of 0
+taken as 1024 DW.
 
 3.4 Link format
 ---------------
@@ -282,13 +285,18 @@ An update carries the newest header and data limit of one class. It may come
 in every link cycle, in any class order, and a newer update replaces an older
 one. Limits and consumed counts are both zero at the start of a session.
 
+The tile counts a header limit more than 129 credits ahead of its consumed
+count, or a data limit more than 2048 credits ahead, as no credit. Rule 11 of
+section 5.3 keeps every partner within that.
+
 The tile sends an update of a class whenever its limits change, at most one
 update per link cycle, rotating over the classes that have a change. It also
 sends the current limits of each class at least once in every 512 link cycles
 without a change. The tile never sends an update carrying the counts of an
 ended session in a cycle in which linkK_rx_ready is low (section 5.1).
 
-The tile keeps the newest limit of each class that the partner has sent. It
+The tile keeps the newest limit of each class that the partner has sent,
+except the updates that it drops at the end of a session (section 5.1). It
 never exceeds the partner's limits. An update that the partner sends may take
 some link cycles to cross into the core clock domain before it is used.
 
@@ -302,8 +310,11 @@ holds one header credit and the TLP's data credits of class c, and the tile
 does the same with the credits from up_rx_cr. The tile sends at most one credit
 beat per cycle.
 
-The tile counts every up_rx_cr beat that it samples while its core logic is
-out of reset (section 11.5), including beats before up_rx_ready rises.
+The tile counts an up_rx_cr beat sampled at a core_clk edge when up_rx_ready
+is high after that edge. Its uplink credit counters stay at zero while
+up_rx_ready is low, so every other beat is lost. The tile sums the beats of
+each class into limits modulo 256 and 4096 and checks them as in section 4.1,
+and rule 11 of section 5.3 holds for the fabric as well.
 
 4.3 Credits the tile grants
 ---------------------------
@@ -364,11 +375,13 @@ counts from zero in both directions.
 
 R is low while the core or the link reset is active, while P is low, and
 afterwards until the tile has restarted its receive credits and granted its
-initial credits. R falls at most 4 link cycles after P is sampled low, and at
-most 4 link cycles after core_rst_n falls. R rises once P is high, the tile
-has granted its initial credits (section 4.3), and the tile has sent, after P
-rose, an update of each class with those limits. When R rises the newest
-update of each class therefore carries header limit 32 and data limit 256.
+initial credits. R falls at the link_clk edge that follows the edge at which
+the tile samples P low. After core_rst_n falls, R falls at the third link_clk
+edge, or at the fourth when core_rst_n falls within the setup window of an
+edge. R rises once P is high, the tile has granted its initial credits
+(section 4.3), and the tile has sent, after P rose, an update of each class
+with those limits. When R rises the newest update of each class therefore
+carries header limit 32 and data limit 256.
 
 In the tile's receive direction the following rules hold.
 
@@ -385,19 +398,23 @@ In the tile's transmit direction the following rules hold.
 * The tile's transmit session ends when R falls. The tile then discards the
   partner's limits, its consumed counts return to zero, and the TLPs that it
   had scheduled for link K and not yet started on the pins are discarded.
-* The transmit session starts again when P is high, no reset is active and
-  the flush of the ended session is complete. This is at most 64 link cycles
-  after the later of P rising and the reset ending. The tile may send TLPs
-  from then on, also while R is still low.
-* Partner limits are zero at the start of the transmit session. An update that
-  the tile samples more than 64 link cycles after the later of P rising and the
-  reset ending is always used. An earlier update may be discarded, which is
-  why the partner repeats its limits (section 5.3).
+* The tile starts a TLP only in a cycle in which R is high, and only while P
+  is high.
+* The transmit session starts again once R is high, the flush of the ended
+  session is complete, and a copy of the partner's limits taken in the new
+  session has crossed into the core clock domain. This is about 14 link cycles
+  after R rises (13.2 ns in simulation).
+* Partner limits are zero at the start of the transmit session. The tile drops
+  every partner update that it samples at the link_clk edge at which R falls
+  or at which it samples P low, and at the 4 edges that follow, 5 link cycles
+  in all. It keeps every other update that it takes (section 11.5), and the
+  newest one of each class is used once it has crossed into the core clock
+  domain. The partner repeats its limits (section 5.3), so the tile learns them
+  after a restart.
 * A TLP that is on the pins when a core reset asserts is finished whole. A TLP
   that is on the pins when P falls may be finished or cut. A link reset cuts a
   TLP on the pins at the next link_clk edge. The first half that the tile sends
   after any of these is a sop half, so the partner never receives a fragment.
-* The tile starts a TLP only while P is high.
 
 5.2 Uplink session
 ------------------
@@ -429,10 +446,11 @@ No.  Rule
      It sends no update of the ended session later than two link cycles after it
      samples R low.
 4    The partner discards a TLP that it was receiving from the tile when R fell.
-     TLPs that the tile starts after R fell belong to the new session.
-5    The partner raises P without waiting for R, and holds P low for at least 4 link
-     cycles. While P is low it ignores linkK_tx_*, and it restarts both directions
-     of its own.
+     The tile starts no TLP while R is low, so every TLP that it starts after R
+     rises again belongs to the new session.
+5    The partner raises P without waiting for R, and holds P low for at least the
+     minimum of section 11.5. While P is low it ignores linkK_tx_*, and it restarts
+     both directions of its own.
 6    The partner sends the current limits of each class at least once in every 512
      link cycles, so that the tile learns them after a restart.
 7    The fabric starts a TLP only in a cycle in which up_rx_ready is high, within its
@@ -440,9 +458,11 @@ No.  Rule
 8    The fabric discards a TLP that it was receiving from the tile when up_rx_ready
      fell, restarts its count of the tile's credits at zero, and counts every
      up_tx_cr beat from then on.
-9    After up_rx_ready rises the fabric returns its initial credits on up_rx_cr. Beats
-     sent while the tile is in reset are lost.
+9    The fabric returns its initial credits on up_rx_cr once it has seen up_rx_ready
+     high. The tile does not count the beats that come earlier (section 4.2).
 10   Every TLP has Fmt[2] = 0, and the number of halves or beats matches its header.
+11   Neither a link partner nor the fabric grants the tile more than 128 header
+     credits or 2048 data credits of one class beyond what the tile has consumed.
 ===  ==============================================================================
 
 6 Routing
@@ -483,11 +503,13 @@ Cpl, CplD                         match by target bus, drop when the match   mat
                                   is i, uplink without a match
 Msg, MsgD                         uplink                                     match by target bus when Type[2:0] is
                                                                              010, drop otherwise or without a match
-Other NP (MRdLk, AtomicOps,       UR                                         UR
-other types and Fmt values)
-Other P and CPL (CplLk, CplDLk,   drop                                       drop
-4 DW completions, 3 DW messages)
+Other NP                          UR                                         UR
+Other P and CPL                   drop                                       drop
 ================================  =========================================  ==========================================
+
+Other NP stands for MRdLk, the AtomicOps (FetchAdd, Swap, CAS) and every
+other type and Fmt value that section 3.2 makes NP. Other P and CPL stands for
+CplLk, CplDLk, 4 DW completions and 3 DW messages.
 
 A TLP is forwarded with its header and payload unchanged. A configuration type
 1 request is forwarded as it is, without conversion to type 0. A request
@@ -574,7 +596,8 @@ Address         Name                  Access          Reset  Fields
 The link windows have 1 MB granularity, so base and limit are 44-bit values
 in bits [63:20]. The counters saturate at 0xFFFF. Any CfgWr0 to a counter
 clears it, whatever its byte enables and data. A TLP cut by a reset or by R
-falling is not counted. TILE_INFO reads W = 16 in the planned build.
+falling is not counted. TILE_INFO reads W = 8, the depth chosen after the
+first synthesis.
 
 8.3 Effect of a write
 ---------------------
@@ -606,14 +629,15 @@ requests may pass one another. TLPs from different inputs, or to different
 outputs, have no order between them. A completion made by the tile has no
 order against TLPs from other inputs to the same output.
 
-The ordering window holds the W oldest TLPs of an input that it has loaded,
-in age order. Non-posted requests take at most W - 4 of its entries, so those
-that wait for credit never hold back posted TLPs or completions of the same
-input. Completions made by the tile take at most 2 entries. An input keeps
-feeding free outputs as long as the TLPs that wait for congested outputs leave
-a window entry free. A completion made by the tile needs a window entry like
-any other TLP, so it can wait behind W TLPs of its input that wait for other
-outputs, for example a configuration read from the uplink during a link reset.
+The ordering window holds the W = 8 oldest TLPs of an input that it has
+loaded, in age order. Non-posted requests take at most W - 4 = 4 of its
+entries, so those that wait for credit never hold back posted TLPs or
+completions of the same input. Completions made by the tile take at most 2
+entries. An input keeps feeding free outputs as long as the TLPs that wait for
+congested outputs leave a window entry free. A completion made by the tile
+needs a window entry like any other TLP, so it can wait behind W TLPs of its
+input that wait for other outputs, for example a configuration read from the
+uplink during a link reset.
 
 Each output is granted to one input at a time, and each input sends one TLP at
 a time. The beats of a TLP leave its output in consecutive cycles, so TLPs
@@ -628,15 +652,20 @@ The scheduler closes its loop in two core cycles, and a grant reaches the
 egress port register five core cycles later. The figures that are seen at
 the ports are listed in the following table.
 
-========================================  ============================================
-Event                                     Latency
-========================================  ============================================
-up_rx_cr beat sampled at edge e, the      first beat of that TLP driven on up_tx from
-TLP waits only for that credit            edge e + 7, when no other TLP competes
-Grant to egress port register             5 core cycles, the same for every TLP
-Back-to-back TLPs on up_tx from two or    the next TLP follows the last beat without
-more inputs                               a gap when it is waiting with credit
-========================================  ============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Event
+     - Latency
+   * - up_rx_cr beat sampled at edge e, the TLP waits only for that credit
+     - First beat of that TLP driven on up_tx at edge e + 7, when no other
+       TLP competes
+   * - Grant to egress port register
+     - 5 core cycles, the same for every TLP
+   * - Back-to-back TLPs on up_tx from two or more inputs
+     - The next TLP follows the last beat without a gap when it is waiting
+       with credit
 
 Each output moves one 256-bit beat per core cycle, 204.8 Gb/s. While two or
 more inputs hold TLPs for the uplink with credit, up_tx_valid is high in every
@@ -658,8 +687,8 @@ and no completion is made for them. At the ports:
 
 * up_rx_ready, up_tx_valid and up_tx_cr_valid fall at the first core_clk edge
   after core_rst_n falls, which cuts a TLP on up_tx
-* every R falls within 4 link cycles, every link session ends (section 5.1),
-  and a TLP on a link's transmit pins is finished whole
+* every R falls as section 5.1 gives, every link session ends, and a TLP on
+  a link's transmit pins is finished whole
 * a TLP arriving on a link or on the uplink is discarded
 * after the reset, every port grants its initial credits and raises its ready
   as in section 5
@@ -687,10 +716,10 @@ TLP on any pin is cut, and every port restarts.
 11.4 Partner ready falling
 --------------------------
 
-P falling on link K acts as a restart of link K alone. R falls, the tile's
-receive and transmit sessions of link K restart, TLPs scheduled for link K are
-flushed, and complete TLPs received from link K stay in the tile. The other
-ports are not affected.
+P falling on link K acts as a restart of link K alone. R falls as section 5.1
+gives, the tile's receive and transmit sessions of link K restart, TLPs
+scheduled for link K are flushed, and complete TLPs received from link K stay
+in the tile. The other ports are not affected.
 
 11.5 Reset timing at the ports
 ------------------------------
@@ -703,14 +732,26 @@ pin is high, or the fourth when the pin rises within the setup window of an
 edge. In scan mode the synchronizers are bypassed.
 
 No port takes a transfer while the logic behind it is in reset. The first
-transfers that the tile takes after a reset are up_rx_cr beats and
-linkK_rx_fc updates (the latter subject to section 5.1), and then TLPs from
-the first cycle in which the port's ready is high.
+transfers that the tile takes after a reset are linkK_rx_fc updates, subject
+to section 5.1. It counts up_rx_cr beats from the edge at which up_rx_ready
+rises (section 4.2), and takes TLPs from the first cycle in which the port's
+ready is high.
 
 Each reset has a minimum length that covers the synchronizers, the clock
-crossing handshakes and the pipeline that it clears. The lengths are derived
-in the tl_tile Specification, section 9.5. A shorter reset leaves the tile's
-state unspecified.
+crossing handshakes and the pipeline that it clears, from any start state.
+The minimum lengths are listed in the following table. They hold for each
+reset alone and for core_rst_n and link_rst_n together, each pin then held
+low for its own minimum. Their derivation is given in the tl_tile
+Specification, section 9.5. A shorter reset leaves the tile's state
+unspecified.
+
+===============  ====================================
+Input            Minimum time low
+===============  ====================================
+core_rst_n       8 core_clk cycles (10 ns)
+link_rst_n       10 link_clk cycles (10 ns)
+linkK_tx_ready   1 link_clk cycle
+===============  ====================================
 
 12 Meeting Requests
 ===================
@@ -758,10 +799,15 @@ address or resource, or states that the order is free.
    * - R rises while the partner has TLPs waiting
      - The tile takes a half from the first cycle with R high.
    * - P rises while the tile has TLPs for link K
-     - They are sent after the transmit session starts and a partner update
-       with credit has been used.
+     - They are sent once R is high and the transmit session has started
+       (section 5.1), within the partner's limits of the new session.
+   * - A partner update and R or P falling
+     - An update sampled in the 5 link cycles of section 5.1 is dropped, and
+       any other update is kept. The partner repeats its limits.
    * - up_rx_ready rises while the fabric has TLPs waiting
      - The tile takes a beat from the first cycle with up_rx_ready high.
+   * - An up_rx_cr beat while up_rx_ready is low
+     - The beat is not counted (section 4.2).
    * - A core reset while a TLP crosses from a link into the core
      - The TLP is lost.
    * - A core reset while a TLP is on a link's transmit pins
@@ -776,8 +822,8 @@ address or resource, or states that the order is free.
      - Received beats are discarded. A TLP on up_tx is cut at the first edge
        together with up_rx_ready, and the fabric discards it.
    * - P falls while a TLP is on a link's transmit pins
-     - The TLP may be finished or cut. The first half after P rises again is
-       a sop half of the new session.
+     - The TLP may be finished or cut. The first half that the tile sends
+       after R rises again is a sop half of the new session.
    * - A slot is freed on an input in the same cycle as a TLP arrives there
      - Both take effect. At most one new credit is granted per cycle and
        input.

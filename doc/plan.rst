@@ -41,9 +41,9 @@ class_queue       5       core_clk             P, NP, CPL and tile-completion (T
 buf_ctrl          5       core_clk             Data and header macro sequencing, write staging, read hold
                                                registers
 order_window      5       core_clk             Window of the W oldest headers, age matrix, ordering rules,
-                                               candidates for each output and class (stage S1)
-sched             1       core_clk             Output credit counters, link TX FIFO space, 5x5 wavefront
-                                               arbiter, busy tracking, grants (stage S2)
+                                               candidate and rank bits of each entry (stage S1)
+sched             1       core_clk             Output credit counters and flags, link TX FIFO space, 5x5
+                                               wavefront arbiter, busy tracking, grants (stage S2)
 xbar              1       core_clk             5x5 crossbar of 256-bit data and 128-bit header, selects
                                                registered and replicated for each 64-bit slice
 link_tx           4       core_clk, link_clk   Egress repacking into halves, 16-entry asynchronous FIFO,
@@ -112,47 +112,94 @@ Egress port register, beat or entry n            g+5+n
 ===============================================  ==================
 
 The scheduler loop is two cycles. A credit registered at edge e, at the uplink
-port register or at the output of a link's handshake, is in the counter at
-e+1 and can be granted at e+2. The window clears a granted entry at g+1, and
-the candidates registered at g+2 no longer name it.
+port register or at the output of a link's handshake, is in the credit flags
+at e+1 and can be granted at e+2. On the uplink the first beat of that TLP
+then leaves at e+7, which the testbench measures in +test=credits. The window
+clears a granted entry at g+1 and already leaves it out of the candidates
+that it registers at g+1.
 
 5 Scheduler
 ===========
 
-In stage S1, each order_window registers, for every output o and class c, the
-up to three oldest window entries of (o, c) that the ordering rules allow once
-the older ones have gone. Posted entries go in order and completions go in
-order. A non-posted or completion entry is allowed only when no older posted
-entry to the same output is in the window. Tile completions go in order and
-only to their own output, under class CPL. Each candidate carries its entry,
-slot, data beats, first macro, FIFO entries and data credits.
+5.1 Stage S1
+------------
 
-In stage S2, sched masks every candidate whose input and entry were granted
-on either of the last two edges, busy inputs and outputs, candidates whose
-header or data credit flag of (o, c) is clear, and for a link output those
-whose FIFO entries exceed the space flag. For each input the class is chosen
-by a rotating pointer, and within a class the oldest unmasked rank. A 5x5
-wavefront arbiter with a rotating priority diagonal then registers the grants.
+In stage S1, each order_window marks its entries rather than building a list
+of candidates. For every entry it registers a candidate bit and a rank bit.
+Rank 0 is the oldest entry of its output and class in the window, and rank 1
+the next one. The candidate bit is set on these two when the ordering rules
+allow the entry. Posted entries go in order and completions go in order. A
+non-posted or completion entry is allowed only when no older posted entry to
+the same output is in the window. Tile completions form a class of their own,
+go in order, take their own input port as output and use the CPL credits of
+that output.
 
-Three candidates are needed because the mask of the last two edges can hide
-two of them. With one candidate, a stream of header-only requests from one
-input to one output would be granted only once in three cycles. With three,
-the third is granted on the next edge, so each output can take one TLP a
-cycle.
+sched reads each entry's output, class, slot, data beats, first macro, FIFO
+entries and data credits straight from the window's entry registers. A list
+of 48 registered candidates in each window, three for each of its 16 output
+and class groups, with W-to-1 selects would have cost about 28,000 cells.
+
+The window computes S1 without the entry granted on the last edge. The
+candidates registered at the grant edge g still name that entry, as rank 0 of
+its group, and S2 uses them at g+1. In the group that was granted on the last
+edge, S2 therefore takes rank 1, and in every other group rank 0. An entry
+granted two edges back is no longer a candidate, so no mask by entry index is
+needed. Two ranks let one input send one single-beat TLP a cycle to one
+output.
+
+5.2 Stage S2
+------------
+
+In stage S2, sched drops every entry whose header or data credit flag of (o,
+c) is clear, busy inputs and outputs, and link outputs whose transmit session
+is not running or whose TX FIFO lacks space. For each input and output, the
+class is chosen by a rotating pointer of the input, which moves past the
+class last granted, and the entry by its rank. A 5x5 wavefront arbiter with a
+rotating priority diagonal then registers the grants. The crossbar holds each
+route from the TLP's first beat at the buffer outputs to its last.
+
+The priority diagonal steps by one every cycle and by two every fifth cycle.
+With a plain step, a link output that was busy for five cycles saw the same
+diagonal first each time it became free, and one input starved.
 
 An output is busy after a grant for the TLP's uplink beats on the uplink, and
 for its FIFO entries on a link, because link_tx writes one entry a cycle and
 an entry count can exceed the beat count by one behind a header. An input is
-busy for the TLP's uplink beats, and one cycle more when both TLPs carry data
-and the next TLP's first beat lies in the same macro as the last beat of the
-previous one on the same read cycle.
+busy for the TLP's uplink beats. When the last and the next TLP of an input
+both carry data and the next one's first beat lies in the macro of the last
+one's last beat, the next grant waits one cycle more. This rule is applied
+whatever the phase of the read cycles.
 
-The counters hold registered flags, header credit at least 1 and data credit
-at least n for n from 1 to 8, updated at the register input together with the
-grant. S2 is then a flag select, the masks and the arbiter, which fits the
-1,210 ps left at SS after the register overheads. The ordering rules and the
-credit protocol are checked by two models, one of the messages between the
-tile and its partners and one of the scheduler pipeline cycle by cycle.
+5.3 Credits and FIFO space
+--------------------------
+
+Each output and class keeps its consumed counts, a registered header flag and
+the data credit left, clamped to 8. Both are computed at the register input
+from the limits, the counts and the grant of the last edge, so the counts
+take a grant's needs one edge after it. The header flag is set when at least
+one header credit is left, which is exact. For a group that is granted at the
+edge at which the flags are registered, both are computed for one header
+credit and 8 data credits less. This is exact for headers and conservative
+for data only where back-to-back grants of one group leave fewer than the
+next need plus 8 data credits. S2 is then a flag select, the rank and class
+choice and the arbiter.
+
+A header limit more than 129 credits ahead of the consumed count, or a data
+limit more than 2048 credits ahead, counts as no credit. The partners and the
+fabric must stay within 128 header and 2048 data credits (tl_tile Interface
+Specification, section 5.3). The uplink's credit beats are summed into limits
+of the same form, which stay at zero while up_rx_ready is low. A link's
+consumed counts and flags restart when its transmit session starts.
+
+For a link output, sched counts the free entries of the TX FIFO, from 16 at
+the start of the transmit session, less the entries of each grant and plus
+the entries that link_tx reports freed. The output takes a grant only while
+at least 5 entries are free, which holds a largest TLP, or at least 10 on the
+edge right after a grant to it.
+
+The ordering rules and the credit protocol are checked by two models, the
+message model of the messages between the tile and its partners and the
+pipeline model of the scheduler pipeline cycle by cycle.
 
 6 Sizes and Margins
 ===================
@@ -168,8 +215,9 @@ cycle, 0.8 per ns, and never stalls. An entry is read at most about 5 ns after
 its write, which is the Gray pointer register, two synchronizer flops of 1.25
 ns and the read. In 5 ns at most four entries are written, so at most five are
 in the FIFO together. Eight entries are taken as the next power of two, with a
-margin of three. A testbench assertion checks that the FIFO never overflows at
-the worst clock phases.
+margin of three. An assertion in the RTL checks that no write lands on an
+entry that has not been read. In the link unit bench the FIFO held at most 3
+entries, and 5 in the writer's synchronized view.
 
 6.2 Link TX FIFO
 ----------------
@@ -183,22 +231,24 @@ synchronization to the link side (two link cycles). In 14 ns the link sends
 14 halves. The sum of 23 halves needs about 12 entries, since a TLP starts a
 new entry, and 16 entries are taken for the Gray pointers, with a margin of four.
 The scheduler grants to a link only while the free space counted in sched
-covers the TLP's entries, so the FIFO cannot overflow.
+holds a largest TLP (section 5.3), so the FIFO cannot overflow. In the link
+unit bench it held at most 12 of its 16 entries.
 
-The four links' FIFOs and handshakes come to about 27,000 flip-flops, the
-largest share of the tile's cells.
+The link units, mostly their FIFOs, come to 29,820 flip-flops in the first
+synthesis (10,836 in link_rx and 18,984 in link_tx), the largest share of the
+tile's flip-flops.
 
 6.3 Ordering window
 -------------------
 
-The window holds W entries, 16 in the plan. Non-posted entries take at most
-W - 4 and tile completions at most 2, which leaves two entries for posted
-requests and completions, whose progress does not depend on any non-posted
-credit. The oldest posted request and the oldest completion therefore reach
-the window even when blocked non-posted requests fill it. Two tile
-completions keep the diagonal path busy with one in flight and one waiting.
-An entry's age is its load order, which orders a held-back non-posted request
-only more strictly than its arrival would.
+The window holds W entries, 8 in the RTL after the first synthesis (section
+7). Non-posted entries take at most W - 4 = 4 and tile completions at most 2,
+which leaves two entries for posted requests and completions, whose progress
+does not depend on any non-posted credit. The oldest posted request and the
+oldest completion therefore reach the window even when blocked non-posted
+requests fill it. Two tile completions keep the diagonal path busy with one
+in flight and one waiting. An entry's age is its load order, which orders a
+held-back non-posted request only more strictly than its arrival would.
 
 6.4 Credits
 -----------
@@ -237,8 +287,9 @@ therefore registered next to its pin, with no logic between.
 6.6 Hold budget
 ---------------
 
-Hold buffers stay under 10% of the standard-cell area, about 2,000 um2 at the
-planned size. The budget is split by cause as listed in the following table.
+Hold buffers stay under 10% of the standard-cell area. The budget by cause
+was set at the planned size, about 2,000 um2, as listed in the following
+table.
 
 ===================  ========  ==========================================================
 Cause                Budget    Reason
@@ -249,27 +300,48 @@ Macro pin            300 um2   Macro input hold of 50 ps at FF, mostly met by th
                                macro clock (section 11)
 Domain crossing      200 um2   Synchronizer and FIFO data paths between the trees
 Reserve              600 um2   Repair after routing
-Total                2000 um2  10% of about 20,000 um2 of standard cells
+Total                2000 um2  10% of about 20,000 um2 of planned standard cells
 ===================  ========  ==========================================================
+
+At the first placement at W = 8 the standard cells take 34,475 um2 at
+scan-flop size, so the limit is about 3,450 um2. The budget by cause is kept,
+and the difference of about 1,450 um2 is further reserve.
 
 6.7 Outline
 -----------
 
 The 20 macros take 27,930 um2 (ten of 33.25 x 84.0 um) and 2,809 um2 (ten of
-8.36 x 33.6 um), 30,740 um2 in all. The standard cells at the estimate of
-section 7 take about 20,000 um2. At 52% utilization the core needs
-(30,740 + 20,000) / 0.52 = 97,600 um2, which at 1.4:1 with the long side
-north-south is about 265 x 370 um. This outline rests on the cell estimate
-and is corrected from the first synthesis count, and it is fixed at RTL
-freeze.
+8.36 x 33.6 um), 30,739 um2 in all. At the estimate of section 7 the standard
+cells took about 20,000 um2, and at 52% utilization the core needed
+(30,739 + 20,000) / 0.52 = 97,600 um2, about 265 x 370 um at 1.4:1.
+
+The floorplan now computes the outline from the synthesized netlist, with
+every flip-flop at the size of its scan twin, for 52% utilization at 1.4:1
+with the long side north-south. The outline measured at the first placement
+at W = 8, with 34,475 um2 of standard cells, is listed in the following
+table.
+
+===============================  ==================================
+Quantity                         Value
+===============================  ==================================
+Core                             299.376 x 421.200 um
+Die                              303.696 x 425.520 um
+Margin between die and core      2.16 um on each side, eight rows
+Aspect ratio                     1.407
+Utilization at floorplan         51.7%
+Utilization after placement      53.0%
+===============================  ==================================
+
+The outline is not frozen yet. It is frozen at RTL freeze, from then on the
+flow takes it as fixed figures, and it joins the sign-off targets.
 
 7 Window Depth and Size
 =======================
 
-The window depth W sets most of the size that is still free. W is planned at
-16 and may be set from 8 to 24 after the first synthesis, to come nearest the
-planned size. The cell estimate at W = 16, before scan and repair, is given in
-the following table.
+The window depth W sets most of the size that is still free. W was planned at
+16, to be set from 8 to 24 after the first synthesis so as to come nearest
+the planned size. The cell estimate at W = 16, before scan and repair, is
+given in the following table.
 
 =======================================================  ===========  =======
 Unit                                                     Cells each   Total
@@ -282,15 +354,58 @@ sched, xbar, up_egress, tile_regs, clk_rst                            12,000
 Total                                                                 104,000
 =======================================================  ===========  =======
 
-The first synthesis gives the measured row of the following table, from which
-W and the outline are set.
+The first synthesis at W = 16 gave 171,416 standard cells, made of 99,998
+logic cells (25,837 of them inverters), 70,486 flip-flops and 932 clock
+gates. Its count by unit is given in the following table.
 
-====================  ====  =========  ==================  ===========  ===========
-Row                   W     Cells      Standard cells um2  Outline um   Utilization
-====================  ====  =========  ==================  ===========  ===========
-Planned               16    104,000    about 20,000        265 x 370    52%
-First synthesis       16    not run    not run             not set      not set
-====================  ====  =========  ==================  ===========  ===========
+================  ======  ===========  ==========
+Unit              Copies  Cells        Flip-flops
+================  ======  ===========  ==========
+link_rx           4       17,623       10,836
+link_tx           4       32,690       18,984
+tlp_parser        5       14,382       5,568
+slot_alloc        5       15,693       2,645
+class_queue       5       32,200       17,958
+buf_ctrl          5       12,291       7,520
+order_window      5       13,131       3,035
+sched             1       14,623       769
+xbar              1       8,117        2,160
+up_egress         1       791          \-
+tile_regs         1       2,262        \-
+Top level         1       4,198        \-
+================  ======  ===========  ==========
+
+The unit rows add up to 168,001 cells. Against the estimate, the link units
+grew from 40,400 to 50,313 cells, the ingress units from 34,000 to 74,566 and
+the rest from 12,000 to 29,991, while the windows came to 13,131 instead of
+17,500. Two things make up most of the difference. The queue tables hold,
+for each slot, its next pointer (7 bits) and the 19 bits that the window
+needs when it loads the slot (output 3, length 6, 4 DW flag 1, first macro 1,
+arrival order 8), which is 3,328 flip-flops for each input. Every ASAP7
+flip-flop also has only an inverted output, and the polarity of each register
+is kept for the equivalence check, which brings about 25,800 inverters at
+W = 16.
+
+W = 8 gives the count nearest the planned size, and the RTL sets W = 8. The
+measured rows are given in the following table. Standard-cell areas are those
+of the synthesized netlist, before the scan flops, and the core and
+utilization are those of the first placement of each netlist.
+
+================  ====  =========  ==========  ==================  =============  ===========  =====
+Row               W     Cells      Flip-flops  Standard cells um2  Core um        Utilization  SLVT
+================  ====  =========  ==========  ==================  =============  ===========  =====
+Planned           16    104,000    \-          about 20,000        265 x 370      52%          \-
+First synthesis   16    171,416    70,486      31,435              304.1 x 427.7  51.8%        3.9%
+Chosen depth      8     155,960    68,798      29,460              299.4 x 421.2  51.7%        2.9%
+================  ====  =========  ==========  ==================  =============  ===========  =====
+
+At W = 8 the netlist holds 86,270 logic cells, 68,798 flip-flops and 892
+clock gates. The corrected planned size is therefore about 156,000 standard
+cells, three times the first estimate of the requirements. The limit for the
+synthesized netlist is 150,000 standard cells, buffers and ties aside, and
+the netlist exceeds it by about 4%. No depth in the accepted range comes
+closer, since 8 is the smallest, and no function is removed to reach a size,
+so this miss stays open and listed.
 
 8 Clocks and Modes
 ==================
@@ -328,27 +443,44 @@ clock gate takes scan_en on its test enable.
 --------------------------------
 
 core_rst_n and link_rst_n assert asynchronously and leave through a two-flop
-synchronizer in their own domain. Every flip-flop resets at the first edge of
-its clock while the synchronized reset is low. Each unit that spans both
-domains learns of the other domain's reset through a sync_2ff.
+synchronizer in their own domain. Every control flip-flop resets at the first
+edge of its clock while the synchronized reset is low, except the flip-flops
+of the FIFO flushes below. Data registers that a valid bit qualifies have no
+reset. Each unit that spans both domains learns of the other domain's reset
+through a sync_2ff.
 
-Each FIFO between the domains is reset on both sides when either reset is
-asserted, by request and acknowledge. The side in reset sends a synchronized
-request that stops the other side, which acknowledges once it has stopped, and
-the pointers and handshake flops of both sides clear after the acknowledge.
-The TX FIFO's link side first finishes a TLP that it has started. The same
-request stops the credit-limit handshakes of that link.
+Each FIFO between the domains is flushed by request and acknowledge when
+either reset asserts or the link session ends. In both link FIFOs the core
+side raises the request, on its own reset or when the link side asks for a
+flush, and stops its half of the FIFO. The link side stops, clears its
+pointer and acknowledges, and the core side clears its pointer on the
+acknowledge. Each side holds its copy of the other side's pointer at zero
+while the flush is open. In link_rx the core side stops reading as it raises
+the request. In link_tx the link side first finishes a TLP that it has
+started. The core side releases the request once its reset has ended and the
+link side no longer asks, in link_tx also once the egress drain has been
+counted (section 9.5), and both sides then run again. The same flush stops
+the credit-limit handshakes of that link.
+
+The flip-flops of a flush take their own domain's reset as the trigger of the
+handshake, not as a clear, so that a reset of one domain alone never cuts
+short a handshake that the other domain is in. They are forced to the cleared
+state directly only when both resets are asserted and each domain has seen
+the other's. The synchronizer lanes of the handshakes have no reset, since a
+cleared copy would show a stale acknowledge.
 
 9.2 Core reset alone
 --------------------
 
 A core reset clears every input buffer, queue, window, counter and register.
 It drops up_rx_ready and the uplink valids at the first core edge, and every
-linkK_rx_ready within 4 link cycles. The link side of link_tx finishes the TLP
-on its pins, and the TX FIFO is then reset, so a running link never sees a
-fragment. The link sides keep running, but ignore the link input pins while
-linkK_rx_ready is low. After the reset every input grants its initial credits
-and raises its ready, and every link's transmit session restarts.
+linkK_rx_ready at the third link edge after core_rst_n falls, or the fourth
+when the first synchronizer flop goes metastable. The link side of link_tx
+finishes the TLP on its pins, and the TX FIFO is then flushed, so a running
+link never sees a fragment. The link sides keep running, but ignore the link
+input pins while linkK_rx_ready is low. After the reset every input grants
+its initial credits and raises its ready, and every link's transmit session
+restarts once its linkK_rx_ready is high.
 
 9.3 Link reset alone
 --------------------
@@ -357,98 +489,140 @@ A link reset clears the link side of all four links, both halves of every
 link FIFO and any TLP partly received. The core learns of it through a
 synchronizer. From then on sched grants nothing to the links, the core half
 of each TX FIFO discards writes until the next sop, and it is released only
-after the egress pipeline has drained. The link credit counters and FIFO space
-counters are reset with it. TLPs complete in an input buffer stay and are
-forwarded when credits return. The uplink, the registers and the counters are
-not affected.
+after the egress drain that link_tx counts (section 9.5). The link credit
+counters and FIFO space counters restart with the next transmit session. TLPs
+complete in an input buffer stay and are forwarded when credits return. The
+uplink, the registers and the counters are not affected.
 
-9.4 Both together, and partner ready
+9.4 Both together, and link sessions
 ------------------------------------
 
-With both resets asserted, every flip-flop of both domains is reset, and the
-FIFO handshakes need no answer from the other side. Each pin must still meet
-its own minimum of section 9.5, so that the synchronizers of the other
-domain's reset state are cleared from any start state.
+With both resets asserted, every control flip-flop of both domains is reset,
+and the flush flip-flops are forced once each domain has seen the other's
+reset. Each pin must still meet its own minimum of section 9.5, so that the
+handshakes are cleared from any start state.
 
-linkK_tx_ready falling acts as a restart of link K alone. Grants to link K
-stop, the egress path and the TX FIFO of link K are flushed, linkK_rx_ready
-falls and the receive session restarts. The transmit session starts again
-once linkK_tx_ready is high and the flush is complete.
+A link session covers both directions of link K. R below is linkK_rx_ready,
+the port register in link_rx, and P is linkK_tx_ready, registered in link_tx.
+R is low while P is low or a reset is active. It rises only after P is high,
+the receive FIFO of the link runs again, and every class has been sent an
+update since P rose. The session ends when R falls. A TLP already on the transmit pins is
+finished, and none starts from the edge at which R falls. R falls one link
+cycle after P is sampled low.
+
+P falling thus acts as a restart of link K alone. Grants to link K stop, the
+egress path and the TX FIFO of link K are flushed, R falls and the receive
+session restarts.
+
+The tile transmits only while its own R is high, so every transmit session
+ends with R falling, on which the partner restarts its limits. The tile's
+consumed counts can then restart at zero, even after a core reset during a
+receive restart. The transmit session starts once R is high, the TX FIFO
+flush has ended, and a copy of the partner's limits taken in the new session
+has reached the core. This is about 14 link cycles after R rises (13.2 ns
+measured), and sched grants to the link only from then on.
+
+The partner may send updates of the ended session until two link cycles after
+it samples R low. The tile therefore drops partner updates for 5 link cycles
+after R or P falls. It sends no update of the ended session in a cycle with R
+low, and it sends the updates of the new session while R is still low, so
+that R can rise.
 
 9.5 Minimum lengths
 -------------------
 
-Each minimum is the sum of the steps that the reset must clear, taken at
-their worst clock phase. The structure of each sum is given in the following
-table. The planned figure follows from the synchronizer depth of two flops
-plus one edge of phase uncertainty and from the pipeline of section 4.
+Each minimum covers the steps that the reset must clear, taken at their worst
+clock phase. The joint case, with both resets asserted from an unknown state,
+sets the length. Each domain sees the other's reset through a two-flop
+synchronizer, two edges and one more for metastability, and at its fourth
+edge the flush state, the pointers and the handshake sources are forced. The
+steps are listed in the following table, in time from the falling pins.
 
-=================  =====================================================  ==================
-Reset              Steps to clear                                         Planned bound
-=================  =====================================================  ==================
-core_rst_n         request into the link domain (3 link cycles), a        17 ns, 14 core
-                   started TLP finished on the pins (9 link cycles),      cycles
-                   acknowledge into the core domain (3 core cycles),
-                   pointer clear (1 core cycle). This also covers the
-                   partner's last update of the ended session, at most
-                   8 link cycles after the reset asserts.
-link_rst_n         reset into the core domain (3 core cycles), egress     17.5 ns, 18 link
-                   pipeline drain from the last grant (10 core cycles),   cycles
-                   pointer clear (1 core cycle)
-Both together      the longer of the two above, each pin held to its      as above
-                   own minimum
-linkK_tx_ready     sampled in the link domain and seen by a two-flop      4 link cycles
-low                synchronizer in the core, which needs a pulse longer
-                   than one core period of 1.25 ns, doubled for margin
-=================  =====================================================  ==================
+=================================================================  ===========
+Step                                                               Time
+=================================================================  ===========
+Core side forced at its fourth edge                                5.0 ns
+Link side forced at its fourth edge                                4.0 ns
+Link acknowledge registered one link edge later                    5.0 ns
+Core request seen in the link domain, three link edges later       8.0 ns
+Link acknowledge seen in the core domain, three core edges later   8.75 ns
+Every control flip-flop of both domains known                      8.75 ns
+=================================================================  ===========
 
-The final figures come from the RTL of link_rx and link_tx, and are entered
-in the following table, which the testbench uses for its reset lengths. Until
-they are entered the planned bounds above apply.
+The 8.75 ns are rounded up to 10 ns, which is 8 core cycles and 10 link
+cycles. A reset of one domain alone needs no more, since each flush runs to
+its end after the pin rises. This includes the link side finishing a TLP on
+its pins, up to 9 link cycles, and the drain after sending stops, which
+link_tx counts itself as 16 core cycles. The drain is one edge for the
+scheduler to see the stop, a grant that may still come at that edge, five
+edges to its first FIFO entry and four more entries, 10 cycles, with 6
+cycles of margin. A fall of linkK_tx_ready is taken by its port register and
+kept in the link domain by R, which stays low until the restart is complete,
+so one link cycle low is enough.
 
-====================================================  ===========  ==========
-Quantity                                              Planned      From RTL
-====================================================  ===========  ==========
-Minimum core_rst_n low, core cycles                   14           not entered
-Minimum link_rst_n low, link cycles                   18           not entered
-linkK_rx_ready low after linkK_tx_ready low, link     4 at most    not entered
-cycles
-linkK_rx_ready low after core_rst_n low, link cycles  4 at most    not entered
-Transmit session start after linkK_tx_ready rises     64 at most   not entered
-or a reset ends, link cycles
-Minimum linkK_tx_ready low, link cycles               4            not entered
-====================================================  ===========  ==========
+The planned bounds and the figures from the RTL of link_rx and link_tx are
+given in the following table. The testbench applies each reset at the length
+of the From RTL column. The planned bound of the transmit session start was
+counted from linkK_tx_ready rising or the reset ending, while the tile could
+still transmit with linkK_rx_ready low.
+
+===================================================================  ===========  ===============
+Quantity                                                             Planned      From RTL
+===================================================================  ===========  ===============
+Minimum core_rst_n low, core cycles                                  14           8 (10 ns)
+Minimum link_rst_n low, link cycles                                  18           10 (10 ns)
+Minimum linkK_tx_ready low, link cycles                              4            1
+linkK_rx_ready low after linkK_tx_ready is sampled low, link cycles  4 at most    1
+linkK_rx_ready low after core_rst_n low, link cycles                 4 at most    3, or 4 at most
+Transmit session start after linkK_rx_ready rises, link cycles       64 at most   about 14 (13.2 ns)
+Partner updates dropped after either ready falls, link cycles        \-           5
+===================================================================  ===========  ===============
 
 10 Floorplan
 ============
 
-The outline is about 265 x 370 um, long side north-south, fixed at RTL
-freeze. The regions follow the data flow from the link ports in the south and
-the uplink in the north to the scheduler in the centre, as listed in the
-following table.
+The outline is that of section 6.7, long side north-south, computed from the
+netlist until RTL freeze. The regions follow the data flow from the link
+ports in the south and the uplink in the north to the scheduler in the
+centre. The floorplan script finds each macro by its master and its input in
+the netlist and places it as listed in the following table, on a grid of
+0.432 um that fits the site width, the M4 and M5 pitch and the macros' pin
+pitch.
 
 ==================  ==========================================  ====================================================
 Region              Place                                       Contents
 ==================  ==========================================  ====================================================
-West macro column   x 0 to 36 um, 336 um of macros              link0 data pair in the south, link1 data pair in the
-                                                                north, pins facing east
-East macro column   east edge, 36 um wide                       link3 data pair in the south, link2 data pair in the
-                                                                north, pins facing west
-North centre        below the uplink register band              uplink data pair side by side, pins facing out to
-                                                                both sides
-Header stores       beside the scheduler, on the side of        10 fakeregfile_128x64, one back-to-back pair per
-                    their input                                 input
-South band          between the columns, about 120 um tall      link_rx, link_tx and the link port registers, about
-                                                                27,000 flip-flops at about 60% density
+West macro column   flush with the west core edge, from the     link0 data pair in the south, link1 data pair in the
+                    south edge to 10 um below the north edge    north, mirrored so that the pins face east
+East macro column   flush with the east core edge, as the       link3 data pair in the south, link2 data pair in the
+                    west column                                 north, pins facing west
+North centre        10 um below the north edge, either side     uplink data pair side by side, one of them mirrored,
+                    of the centre line                          pins facing out to both sides
+Header stores       around the scheduler, centred between the   10 fakeregfile_128x64, one back-to-back pair per
+                    south band and the uplink pair, 20 um       input, link0 and link3 in the lower row, link1, the
+                    either side of the centre line and 15 um    uplink and link2 in the upper row
+                    above and below the middle
+South band          between the columns, the bottom 120 um      link_rx, link_tx and the link port registers
 Centre              between the columns                         order_window x5, sched, xbar
-North band          full width, a few um tall                   uplink port registers, up_egress
+North band          full width, the top 10 um                   uplink port registers, up_egress
 ==================  ==========================================  ====================================================
 
-The link pins take M5 and M7 on the south edge between the macro columns,
-link0 at the west end. The uplink pins take the north edge, and the test,
-static and reset pins the west edge. Staging and read hold registers sit
-against the macro pin edges, and each macro has a placement halo of about 5
-um. Signals route on M1 to M7, and M8 and M9 carry power.
+Each macro has a placement halo of 5 um, and a channel between two macros
+that is too narrow for more than their halos and 12 um is blocked softly. The
+standard cells have no fences. The placer places them at a target density of
+60%, and the bands and the centre are the regions that the data flow gives
+them. Staging and read hold registers sit against the macro pin edges.
+
+The link pins take M5 and M7 on the south edge between the macro columns, in
+four equal shares from link0 at the west end to link3 at the east end, with
+link_clk in a 4 um slot at the middle. The uplink pins take M5 and M7 on the
+north edge, 10 um clear of the corners. Its receive ports, up_rx_ready and
+the credits that the tile returns on up_tx_cr take the west half, its
+transmit ports and the fabric's credits on up_rx_cr the east half, and
+core_clk sits at the centre. The test, static and reset pins take M4 and M6
+on the west edge. The die leaves a margin of eight rows around the core for
+the pins' wiring. Signals route on M2 to M7, since M1 holds the cells' pins
+and rails, and M8 and M9 carry only power.
 
 11 Clock Trees and Hold
 =======================
@@ -472,14 +646,34 @@ pin, scan chain) for each corner and mode, against the budget of section 6.6.
 12 Power Grid and IR Drop
 =========================
 
-The grid uses M1 and M2 rails, M5 and M6 straps, and an M8 and M9 mesh. Each
-macro gets its own grid onto its M4 power pins. Static IR drop is analysed
-with 6 mW for each fakeram7_256x256 and 2 mW for each fakeregfile_128x64 at
-800 MHz, 80 mW for the 20 macros. The standard-cell power comes from the
-activity of the sustained workload. The supply enters at source points on the
-M9 straps at the chip's bump sites, as the integration notes give them. The
-limit of 2% per rail holds for the drop inside the tile from those source
-points, and the chip's own grid adds its drop above them.
+The grid is listed by layer in the following table. Rails and straps carry
+VDD and VSS in turn.
+
+==========  ==============================  ========  ========
+Layer       Use                             Width     Pitch
+==========  ==============================  ========  ========
+M1, M2      rails along the cell rows       0.018 um  0.54 um
+M5          straps                          0.12 um   5.4 um
+M6          straps                          0.288 um  5.4 um
+M7          straps between M6 and M8        0.544 um  10.8 um
+M8, M9      mesh                            1.6 um    10.8 um
+==========  ==============================  ========  ========
+
+M6 and M8 both run east-west, so without M7 between them the grid left VSS
+cut off from the mesh. The M7 straps join them and take part of the M7
+tracks from the signals. The via arrays from M6 to M9 are spread to a
+wider cut pitch, because the standard arrays break the cut spacing of V6 to
+V8. The widths of the M8 and M9 mesh are a first choice, to be set from the
+IR analysis. Each macro gets its own grid, which adds vias from its M4 power
+pins to the M5 straps that pass over it.
+
+Static IR drop is analysed with 6 mW for each fakeram7_256x256 and 2 mW for
+each fakeregfile_128x64 at 800 MHz, 80 mW for the 20 macros. The
+standard-cell power comes from the activity of the sustained workload. The
+supply enters at source points on the M9 straps at the chip's bump sites, as
+the integration notes give them. The limit of 2% per rail holds for the drop
+inside the tile from those source points, and the chip's own grid adds its
+drop above them.
 
 13 Sign-off Targets
 ===================
