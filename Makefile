@@ -18,8 +18,10 @@ all: place
 # Protocol models (outside CI)
 # ============================================================================
 
+# The models need Debian's rumur
 model:
-	$(MAKE) -C model
+	command -v rumur >/dev/null 2>&1 || (apt-get update -qq && apt-get install -y -qq rumur)
+	$(MAKE) -C model BUILD=$(abspath $(BUILD))
 
 # ============================================================================
 # Function

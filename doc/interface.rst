@@ -346,10 +346,14 @@ for each class:
 * every class has 8 slots reserved, and the other 104 slots are shared, so a
   class whose TLPs hold fewer than 8 slots always gets credits up to that number
 
-At the start of a session the tile grants 32 header and 256 data credits in
-each class, in any class order, by the time it raises its ready (section 5). When
-the input buffer still holds TLPs of the ended session, the initial grant
-waits until at most 32 slots are occupied, because only free slots are granted.
+At the start of a session the tile grants credits by the rule above, in any
+class order, until the rule can grant nothing more in any class, and it raises
+its ready only then (section 5). With an empty input buffer this is 32 header
+and 256 data credits in each class. When the input buffer still holds TLPs of
+the ended session, only free slots are granted, so a class may start with
+fewer credits, or none, and receives the rest as its slots free. Ready never
+waits for slots to free, because the TLPs that hold them may wait in turn for
+credits that only traffic on this port can release.
 
 4.4 Credits the tile spends
 ---------------------------
@@ -381,7 +385,8 @@ edge, or at the fourth when core_rst_n falls within the setup window of an
 edge. R rises once P is high, the tile has granted its initial credits
 (section 4.3), and the tile has sent, after P rose, an update of each class
 with those limits. When R rises the newest update of each class therefore
-carries header limit 32 and data limit 256.
+carries the limits of section 4.3, which are 32 and 256 when the input buffer
+is empty.
 
 In the tile's receive direction the following rules hold.
 

@@ -147,6 +147,14 @@ granted two edges back is no longer a candidate, so no mask by entry index is
 needed. Two ranks let one input send one single-beat TLP a cycle to one
 output.
 
+Only the head rank of a group, rank 1 in the group granted on the last edge
+and rank 0 in every other, may be granted. The credit flags, the FIFO space
+and the macro check apply to the head alone, and when it fails no entry of
+that group is granted on that edge. A younger entry that fits the credits
+therefore never passes an older one of its group that does not, which the
+pipeline model showed to happen under the rule of taking the oldest rank that
+passes every mask.
+
 5.2 Stage S2
 ------------
 
@@ -200,6 +208,62 @@ edge right after a grant to it.
 The ordering rules and the credit protocol are checked by two models, the
 message model of the messages between the tile and its partners and the
 pipeline model of the scheduler pipeline cycle by cycle.
+
+5.4 Protocol models
+-------------------
+
+The ordering and credit rules were checked by two Murphi models before the
+window and scheduler RTL was written, at the smallest sizes at which requests
+collide. ``make model`` runs them with rumur, outside CI. The message model
+covers one input with its partner, the slot allocator, the class queues and
+the window with its caps, and a restart of flow control with slots still
+occupied. The pipeline model covers stages S1 and S2 cycle by cycle. Each
+check below passed, and each has a failure run of a known-bad variant that
+fails with a named error. The states and times were measured with 4 threads.
+
+==============================================  ==========  ========
+Run                                             States      Time (s)
+==============================================  ==========  ========
+messages, restart with 4 slots, credits free    240,928     8
+messages, restart, NP and TCPL credit held      213,016     7
+messages, window with 6 slots, credits free     1,346,760   77
+messages, window, NP and TCPL credit held       939,256     49
+pipeline, one input, W = 3                      368,842     23
+pipeline, one input, W = 4                      560,400     32
+pipeline, two inputs                            639,136     66
+pipeline, two outputs                           512,458     48
+pipeline, two inputs and two outputs            94,555      19
+==============================================  ==========  ========
+
+The models found three rules that the specification now states. Ready rises
+after a restart once the credit rule can grant nothing more in any class,
+rather than once every class holds 32 credits. With the uplink withholding NP
+credit, an input full of 64 reads would otherwise never raise ready again
+(run fail_ready_full). Only the head rank of a group may be granted, with the
+credit, space and macro checks applied to it alone (section 5.1), because
+taking the oldest rank that passes every mask let a younger write pass an
+older one (run fail_rank_skip). A TLP cut by a restart frees its slot at the
+restart and is never queued, or its slot leaks or it leaves with an older
+payload (runs fail_cut_tlp_kept and fail_cut_tlp_queued).
+
+The models confirm that a restart grants only free slots, the NP reservation
+of W - 4 and the class minimum (R1), the cap on tile completions, the debit
+of the counters with the grant (R12), and that a completion waits for an
+older posted request that is granted but not yet cleared. With every credit
+returned, an input with waiting work is granted within 2 edges. A completion
+or non-posted request behind a granted posted request to the same output,
+with nothing else waiting, leaves that output idle for exactly 2 edges.
+
+The models leave out the following. The message model has one forwarded
+output, no modulo arithmetic of cumulative limits, no data credits, no
+transmit-side restart and no core reset. The pipeline model has classes P and
+CPL only, at most two inputs and two outputs, no TX FIFO space and no window
+loading. It models the plan's first scheme of three candidates with a mask of
+the last two grants, not the two ranks with the window's exclusion of the
+last grant that the RTL uses, so the RTL scheme rests on the scheduler unit
+bench alone. Each counterexample is kept as a case in tests/cases; the
+top-level testbench has no reader for them, and each one still has to be
+coded as a test.
 
 6 Sizes and Margins
 ===================
