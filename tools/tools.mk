@@ -105,6 +105,11 @@ $(GATE_CELLS): tools/liberty.tcl
 sim:
 	$(SIM_CMD)
 
+# Four-state check that no control output is unknown during and after reset
+RESET_CHECK_TB = tests/reset/reset_check_tb.sv
+reset-check:
+	$(POPPY) sim --top reset_check_tb $(KIT_CELLS) tests/unit/icg_cell.v $(SIM_MODELS) $(RTL_FILES) $(RESET_CHECK_TB)
+
 sim-synth: $(GATE_CELLS) $(SYNTH_NETLIST)
 	$(SIM_GATE_CMD) $(SYNTH_NETLIST)
 
@@ -125,4 +130,4 @@ equiv-synth: $(SYNTH_NETLIST)
 equiv-place: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(EQUIV_CMD) $(EQUIV_DIR)/place $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(THREADS)
 
-.PHONY: tools-check synth pnr sim sim-synth equiv-synth equiv-place
+.PHONY: tools-check reset-check synth pnr sim sim-synth equiv-synth equiv-place
