@@ -49,10 +49,11 @@ module link_rx (
     localparam [1:0] W_CLEAR = 2'd2;
 
     // FIFO flush states, reader side on core_clk; bit 0 is the request
-    localparam [1:0] R_RUN   = 2'd0;
-    localparam [1:0] R_REQ   = 2'd1;
-    localparam [1:0] R_CLEAR = 2'd3;
-    localparam [1:0] R_DONE  = 2'd2;
+    localparam [2:0] R_RUN   = 3'd0;
+    localparam [2:0] R_DRAIN = 3'd4;
+    localparam [2:0] R_REQ   = 3'd1;
+    localparam [2:0] R_CLEAR = 3'd3;
+    localparam [2:0] R_DONE  = 3'd2;
 
     // ========================================================================
     // Link side
@@ -118,9 +119,13 @@ module link_rx (
     // FIFO flush, writer side
     // ------------------------------------------------------------------------
 
-    // A partner that drops its ready has lost its transmit counts, so an open
-    // receive session restarts. During a restart the drop is absorbed.
-    wire      wr_trigger = !link_rst_n || (partner_drop && port_ready);
+    // The receive session ends when the tile's ready falls. The half in the
+    // input register was sent while ready was still high, so the writer
+    // takes it in this cycle and stops at the next edge. A link reset stops
+    // the writer at its first edge, after the half sampled before it.
+    reg       ready_last;
+    wire      ready_dropped = ready_last && !port_ready;
+    wire      wr_trigger    = !link_rst_n || ready_dropped;
     reg [1:0] wr_state;
     reg [1:0] wr_state_next;
     reg       wr_need;
@@ -158,7 +163,7 @@ module link_rx (
 
     assign rx_write_run = (wr_state == W_RUN);
 
-    wire wr_active = rx_write_run && !wr_trigger && !rd_req_seen;
+    wire wr_active = rx_write_run && !rd_req_seen;
     wire wr_clear  = link_both_rst || ((wr_state == W_STOP) && rd_req_seen);
 
     // ------------------------------------------------------------------------
@@ -170,12 +175,11 @@ module link_rx (
     reg       held_sop;
     reg [3:0] wr_bin;
     reg [3:0] wr_gray;
-    reg [1:0] ready_history;
 
-    // A beat in the input register was sent on the ready of two edges
-    // before, so beats count only once ready has been high that long.
-    wire ready_held  = port_ready && (ready_history == 2'b11);
-    wire take        = in_valid && ready_held && wr_active && (in_sop || rx_open);
+    // A half in the input register was on the pins in the cycle before, so
+    // it counts when ready was high in that cycle.
+    wire in_ready    = ready_last;
+    wire take        = in_valid && in_ready && wr_active && (in_sop || rx_open);
     wire first_half  = !half_held || in_sop;
     wire lo_write    = take && first_half;
     wire hi_write    = take && !first_half;
@@ -184,14 +188,14 @@ module link_rx (
 
     always @(posedge link_clk) begin
         if (!link_rst_n) begin
-            ready_history <= 2'b00;
+            ready_last <= 1'b0;
         end else begin
-            ready_history <= {ready_history[0], port_ready};
+            ready_last <= port_ready;
         end
     end
 
     always @(posedge link_clk) begin
-        if (!link_rst_n || !wr_active || !ready_held) begin
+        if (!wr_active || !in_ready || wr_trigger) begin
             rx_open   <= 1'b0;
             half_held <= 1'b0;
         end else if (take) begin
@@ -285,7 +289,6 @@ module link_rx (
     // partner may still send updates of the ended session for two cycles
     // after it samples the fall, so updates are dropped for five cycles.
     reg  [2:0] mute_count;
-    wire       ready_dropped = ready_history[0] && !port_ready;
     wire       limits_end    = ready_dropped || partner_drop;
     wire       mute          = limits_end || (mute_count != 3'd0);
 
@@ -417,14 +420,27 @@ module link_rx (
     // FIFO flush, reader side
     // ------------------------------------------------------------------------
 
-    reg [1:0] rd_state;
-    reg [1:0] rd_state_next;
+    // Entries already published are read out before the flush request, so
+    // a TLP taken whole before the session ended reaches the parser. The
+    // writer publishes its last entry at the latest with the edge that raises
+    // the need, and the drain starts one edge after the need is seen, so the
+    // pointer copy is final there even if its synchronizer resolved late.
+    reg [2:0] rd_state;
+    reg [2:0] rd_state_next;
+    wire      drain_done;
 
     always @(*) begin
         rd_state_next = rd_state;
         case (rd_state)
             R_RUN: begin
-                if (!rst_n || wr_need_seen) begin
+                if (!rst_n) begin
+                    rd_state_next = R_REQ;
+                end else if (wr_need_seen) begin
+                    rd_state_next = R_DRAIN;
+                end
+            end
+            R_DRAIN: begin
+                if (!rst_n || drain_done) begin
                     rd_state_next = R_REQ;
                 end
             end
@@ -475,8 +491,11 @@ module link_rx (
     );
 
     wire [3:0] rd_gray = rd_bin ^ (rd_bin >> 1);
-    wire       rd_go   = rx_read_run && rst_n && (wr_view_gray != rd_gray);
+    wire       rd_open = rx_read_run || (rd_state == R_DRAIN);
+    wire       rd_go   = rd_open && rst_n && (wr_view_gray != rd_gray);
     wire       rx_data_clk;
+
+    assign drain_done = (wr_view_gray == rd_gray);
 
     always @(posedge clk) begin
         if (rd_clear) begin

@@ -435,7 +435,7 @@ module link_tx (
     wire stop_request = rd_trigger || wr_req_seen || rx_ready_fall;
 
     // A TLP already started is finished before the reader stops, except in
-    // a link reset.
+    // a link reset or when the partner's ready falls (see send_cut).
     always @(*) begin
         rd_state_next = rd_state;
         case (rd_state)
@@ -508,13 +508,34 @@ module link_tx (
     // one TLP starts in two link cycles.
     wire can_start  = (rd_state == R_RUN) && !stop_request && !send_active && !sop_gap &&
                       (avail != 5'd0) && head_sop && (avail >= {2'b00, head_count});
-    wire send_go    = send_active || can_start;
+
+    // Read stage between the FIFO select and the port register
+    reg          stage_valid;
+    reg          stage_sop;
+    reg          stage_eop;
+    reg  [3:0]   stage_keep;
+    reg  [127:0] stage_data;
+
+    // A half reaches the pins one cycle after the reader picks it, so the
+    // port register checks the session again with the newest samples. A
+    // start goes out only while R is high and not falling at this edge and
+    // P is high, the rest of a TLP only while P is high. Otherwise the
+    // reader's TLP is cut: the partner ignores the pins while P is low, so
+    // after a short low the rest would reach it as a fragment.
+    wire start_ok   = rx_ready && !rx_ready_fall && partner_ready;
+    wire start_drop = stage_valid && stage_sop && !start_ok;
+    wire port_take  = stage_valid && partner_ready && !start_drop;
+    wire send_cut   = send_active && (!partner_ready || start_drop);
+    wire send_go    = (send_active && !send_cut) || can_start;
     wire last_half  = head_eop && (send_half || !head_two);
     wire entry_done = send_half || !head_two;
     wire rd_advance = send_go && entry_done;
 
     always @(posedge link_clk) begin
         if (!link_rst_n) begin
+            stage_valid <= 1'b0;
+            stage_sop   <= 1'b0;
+            stage_eop   <= 1'b0;
             port_valid  <= 1'b0;
             port_sop    <= 1'b0;
             port_eop    <= 1'b0;
@@ -522,40 +543,60 @@ module link_tx (
             send_half   <= 1'b0;
             sop_gap     <= 1'b0;
         end else begin
-            port_valid  <= send_go;
-            port_sop    <= can_start;
-            port_eop    <= send_go && last_half;
+            stage_valid <= send_go;
+            stage_sop   <= can_start;
+            stage_eop   <= send_go && last_half;
+            port_valid  <= port_take;
+            port_sop    <= port_take && stage_sop;
+            port_eop    <= port_take && stage_eop;
             sop_gap     <= can_start;
-            if (send_go) begin
+            if (send_cut) begin
+                send_active <= 1'b0;
+                send_half   <= 1'b0;
+            end else if (send_go) begin
                 send_active <= !last_half;
                 send_half   <= !entry_done;
             end
         end
     end
 
-    // Last half zero-padded past the last DW
+    // Half select into the stage, zero padding past the last DW on the way out
     wire [127:0] half_word = send_half ? head_hi : head_lo;
-    wire [127:0] half_mask;
+    wire [3:0]   half_keep;
+    wire [127:0] stage_mask;
+    wire         stage_clk;
     wire         data_clk;
 
     genvar dw;
     generate
         for (dw = 0; dw < 4; dw = dw + 1) begin : g_mask
-            wire keep = !head_eop || ({send_half, dw[1:0]} <= head_end);
+            assign half_keep[dw] = !head_eop || ({send_half, dw[1:0]} <= head_end);
 
-            assign half_mask[32*dw +: 32] = {32{keep}};
+            assign stage_mask[32*dw +: 32] = {32{stage_keep[dw]}};
         end
     endgenerate
 
-    clk_gate u_data_gate (
+    clk_gate u_stage_gate (
         .clk     (link_clk),
         .en      (send_go),
+        .test_en (scan_en),
+        .gclk    (stage_clk)
+    );
+
+    always @(posedge stage_clk) begin
+        stage_data <= half_word;
+        stage_keep <= half_keep;
+    end
+
+    clk_gate u_data_gate (
+        .clk     (link_clk),
+        .en      (port_take),
         .test_en (scan_en),
         .gclk    (data_clk)
     );
 
     always @(posedge data_clk) begin
-        port_data <= half_word & half_mask;
+        port_data <= stage_data & stage_mask;
     end
 
     // Read pointer, published in Gray code

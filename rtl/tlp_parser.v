@@ -667,7 +667,8 @@ module tlp_parser #(
             enq_valid       <= commit & (forward | complete);
             hw_valid        <= commit & (forward | complete);
             drop_free_valid <= commit & drop & r2_slot_ok;
-            drop_event      <= commit & drop;
+            // A TLP cut by a restart frees its slot without a count
+            drop_event      <= commit & drop & ~cut_short;
             ur_event        <= commit & complete & ~r2_tile;
             if (commit) begin
                 enq_queue       <= complete ? QUEUE_TCPL : r2_class;

@@ -681,10 +681,9 @@ module ingress_tb;
             entries = (halves + 1) / 2;
             sent[0]++;
 
-            // A TLP cut after its first entry, by a new sop or a restart
+            // A TLP cut after its first entry, by a new sop or a restart. It
+            // frees its slot and is not counted.
             if (link_cut != 0 && entries > 1) begin
-                m_drop[LINK]++;
-                total_drop[LINK]++;
                 dropped[0]++;
                 rx_valid = 1;
                 rx_sop   = 1;

@@ -262,8 +262,37 @@ module link_tb;
     logic [31:0] rxq_dw   [RING][40];
     int          rxq_ndw  [RING];
     int          rxq_fall [RING];
+    bit          rxq_whole [RING];
+    longint      rxq_start [RING];
+    longint      rxq_end [RING];
     int          rxq_head;
     int          rxq_tail;
+
+    // Reset pin falls, for the TLPs that a reset may take
+    longint      core_fall_at [$];
+    longint      link_fall_at [$];
+
+    function automatic bit fall_within(longint times [$], longint first, longint last);
+        foreach (times[k]) begin
+            if ((times[k] >= first) && (times[k] <= last)) begin
+                return 1'b1;
+            end
+        end
+        return 1'b0;
+    endfunction
+
+    // A TLP whose every half was on the pins in a cycle with the tile's ready
+    // high is taken whole. Only a core reset, or a link reset up to the edge
+    // that samples its last half, may lose it. The tile's ready stays high for
+    // a few link cycles into a core reset, and the TLP reaches the parser
+    // some cycles after its end, hence the margins.
+    function automatic bit may_lose(int index);
+        if (!rxq_whole[index] || (rxq_end[index] == 0)) begin
+            return 1'b1;
+        end
+        return fall_within(core_fall_at, rxq_start[index] - 10000, rxq_end[index] + 30000) ||
+               fall_within(link_fall_at, rxq_start[index], rxq_end[index]);
+    endfunction
 
     // Tile to partner, granted by the scheduler model
     logic [31:0] txq_dw    [RING][40];
@@ -345,6 +374,9 @@ module link_tb;
     int  t_cons_h [3];
     int  t_cons_d [3];
     bit  p_tx_busy;
+    bit  p_half_out;
+    int  p_half_tlp;
+    bit  p_half_last;
     int  p_tx_index;
     int  p_tx_half;
     int  p_tx_halves;
@@ -410,7 +442,7 @@ module link_tb;
             end
             p_in_reset     = 1'b1;
             p_reset_left   = p_reset_length;
-            p_restart_left = (rnd() % 4 == 0) ? 0 : rnd_range(1, 40);
+            p_restart_left = ((p_reset_length == 0) || (rnd() % 4 == 0)) ? 0 : rnd_range(1, 40);
             p_tx_busy      = 1'b0;
         end
     endtask
@@ -435,6 +467,19 @@ module link_tb;
         // Tile ready edges; updates in the cycle of a fall are new
         tile_ready_last = tile_ready_now;
         tile_ready_now  = port_ready;
+
+        // The half driven at the last edge counts when the tile's ready was
+        // high in its cycle
+        if (p_half_out) begin
+            if (!tile_ready_now) begin
+                rxq_whole[p_half_tlp] = 1'b0;
+            end
+            if (p_half_last) begin
+                rxq_end[p_half_tlp] = $time;
+            end
+        end
+        p_half_out = 1'b0;
+
         // On sampling the tile's ready low, the partner restarts its consumed
         // counts and drops the tile's limits at once, drops the TLP it is
         // receiving, and restarts its own limits within two cycles.
@@ -490,9 +535,13 @@ module link_tb;
             fail("partner: tile ready high while the partner is not ready");
         end
 
-        // Halves from the tile
+        // Halves from the tile. One launched at an edge that sampled the
+        // partner's ready low is ignored, so that the rest of a TLP after a
+        // short low arrives as a fragment.
         t_since_sop = t_since_sop + 1;
-        if (link_rst_n && t_valid) begin
+        if (!p_ready_history[1]) begin
+            p_rx_open = 1'b0;
+        end else if (link_rst_n && t_valid) begin
             t_halves = t_halves + 1;
             if (t_sop) begin
                 if (t_since_sop < 2) begin
@@ -646,6 +695,9 @@ module link_tb;
         p_since_sop = p_since_sop + 1;
         tx_go       = 1'b0;
         if (p_in_reset) begin
+            if (p_tx_busy) begin
+                rxq_whole[p_tx_index] = 1'b0;
+            end
             p_tx_busy = 1'b0;
         end
         if (!p_tx_busy && !p_tx_planned) begin
@@ -683,18 +735,24 @@ module link_tb;
                 for (int j = 1; j < 40; j++) begin
                     rxq_dw[index][j] = (j < rxq_ndw[index]) ? rnd() : 32'd0;
                 end
-                rxq_fall[index] = tile_falls;
-                rxq_tail        = rxq_tail + 1;
-                p_tx_index      = index;
-                p_tx_half       = 0;
-                p_tx_halves     = (rxq_ndw[index] + 3) / 4;
-                p_tx_busy       = 1'b1;
-                p_tx_planned    = 1'b0;
-                p_since_sop     = 0;
+                rxq_fall[index]  = tile_falls;
+                rxq_whole[index] = 1'b1;
+                rxq_start[index] = $time;
+                rxq_end[index]   = 0;
+                rxq_tail         = rxq_tail + 1;
+                p_tx_index       = index;
+                p_tx_half        = 0;
+                p_tx_halves      = (rxq_ndw[index] + 3) / 4;
+                p_tx_busy        = 1'b1;
+                p_tx_planned     = 1'b0;
+                p_since_sop      = 0;
             end
         end
         if (p_tx_busy) begin
             tx_go = 1'b1;
+            p_half_out  = 1'b1;
+            p_half_tlp  = p_tx_index;
+            p_half_last = (p_tx_half == p_tx_halves - 1);
             p_valid <= 1'b1;
             p_sop   <= (p_tx_half == 0);
             p_eop   <= (p_tx_half == p_tx_halves - 1);
@@ -716,7 +774,10 @@ module link_tb;
             p_eop   <= 1'b1;
             p_data  <= {rnd(), rnd(), rnd(), rnd()};
         end
-        if (!tx_go && !tile_ready_now && slow_mode && (rnd() % 16 == 0)) begin
+        // Noise only in cycles with the tile's ready low, since the tile takes
+        // a half by the ready of its own cycle. That ready is the one the tile
+        // registers at this edge.
+        if (!tx_go && !tile_ready_now && !u_rx.ready_next && slow_mode && (rnd() % 16 == 0)) begin
             tx_go = 1'b1;
             p_valid <= 1'b1;
             p_sop   <= rnd() % 2;
@@ -861,6 +922,9 @@ module link_tb;
                         end
                         if (rxq_fall[index] >= tile_falls) begin
                             fail($sformatf("parser: TLP %0d differs or is out of order", rxq_head));
+                        end
+                        if (!may_lose(index)) begin
+                            fail($sformatf("parser: TLP %0d sent whole while the tile's ready was high was lost", rxq_head));
                         end
                         rxq_head = rxq_head + 1;
                         rx_lost  = rx_lost + 1;
@@ -1157,8 +1221,19 @@ module link_tb;
         end
     endtask
 
+    // Until a TLP from the tile is on the pins with halves still to come
+    task automatic wait_tile_sending();
+        int waited;
+        waited = 0;
+        while (!(t_valid && !t_eop) && (waited < 2000)) begin
+            @(posedge link_clk);
+            waited = waited + 1;
+        end
+    endtask
+
     task automatic pulse_core(int length);
         core_pin_n = 1'b0;
+        core_fall_at.push_back($time);
         #(length);
         core_pin_n = 1'b1;
         poke_core  = 1'b1;
@@ -1166,6 +1241,7 @@ module link_tb;
 
     task automatic pulse_link(int length);
         link_pin_n = 1'b0;
+        link_fall_at.push_back($time);
         tile_link_resets = tile_link_resets + 1;
         #(length);
         link_pin_n = 1'b1;
@@ -1192,8 +1268,13 @@ module link_tb;
             "core":    pulse_core(length);
             "link":    pulse_link(length);
             "both":    pulse_both(length, (rnd() % 2 == 0) ? 0 : rnd_range(-3000, 3000));
+            // Length 0 holds the partner's ready low for one link cycle, the
+            // minimum, and lands inside a TLP from the tile
             "partner": begin
-                p_reset_length  = rnd_range(4, 120);
+                p_reset_length  = (rnd() % 4 == 0) ? 0 : rnd_range(4, 120);
+                if (p_reset_length == 0) begin
+                    wait_tile_sending();
+                end
                 p_reset_request = 1'b1;
             end
             // A core reset while the tile restarts its receive side
