@@ -93,11 +93,157 @@ module sched #(
         end
     endfunction
 
-    // Available amount, clamped to the largest need
-    function [3:0] clamp8;
-        input [4:0] amount;
+    // Data room of a link group ahead of the last grant's debit, as {2048
+    // and above, 2048 to 2079, below 32, low five bits}. The upper seven bits
+    // of the limit are compared against used and used + 1, so that no carry
+    // runs from the low bits through them.
+    function [7:0] link_room;
+        input [11:0] limit;
+        input [11:0] used;
+        reg   [6:0]  high;
+        reg   [6:0]  high_up;
+        reg          same;
+        reg          same_up;
+        reg          below;
+        reg          below_up;
         begin
-            clamp8 = (amount > 5'd8) ? 4'd8 : amount[3:0];
+            high     = used[11:5];
+            high_up  = used[11:5] + 7'd1;
+            same     = (limit[10:5] == high[5:0]);
+            same_up  = (limit[10:5] == high_up[5:0]);
+            below    = (limit[10:5] < high[5:0]);
+            below_up = (limit[10:5] < high_up[5:0]);
+            link_room[4:0] = limit[4:0] - used[4:0];
+            if (limit[4:0] < used[4:0]) begin
+                link_room[5] = same_up & (limit[11] == high_up[6]);
+                link_room[6] = same_up & (limit[11] != high_up[6]);
+                link_room[7] = limit[11] ^ high_up[6] ^ below_up;
+            end else begin
+                link_room[5] = same & (limit[11] == high[6]);
+                link_room[6] = same & (limit[11] != high[6]);
+                link_room[7] = limit[11] ^ high[6] ^ below;
+            end
+        end
+    endfunction
+
+    // Data room of an uplink group with this cycle's returned credit, in the
+    // same form, from its registered room
+    function [7:0] uplink_room;
+        input [11:0] room;
+        input [3:0]  credit;
+        reg   [5:0]  low;
+        reg   [6:0]  high;
+        begin
+            low  = {1'b0, room[4:0]} + {2'b00, credit};
+            high = room[11:5];
+            uplink_room[4:0] = low[4:0];
+            if (low[5]) begin
+                uplink_room[5] = (high == 7'h7f);
+                uplink_room[6] = (high == 7'h3f);
+                uplink_room[7] = high[6] ^ (high[5:0] == 6'h3f);
+            end else begin
+                uplink_room[5] = (high == 7'h00);
+                uplink_room[6] = (high == 7'h40);
+                uplink_room[7] = high[6];
+            end
+        end
+    endfunction
+
+    // Data credits available after the last grant's debit, clamped to the
+    // largest need, as {less 8 for a grant on this edge, as they are}. Room
+    // beyond 2048 is outside the partner's window and counts as none.
+    function [7:0] data_flags;
+        input [7:0] room;
+        input [3:0] debit;
+        reg   [5:0] left;
+        reg         open;
+        begin
+            left = {1'b0, room[4:0]} - {2'b00, debit};
+            open = room[7] ? (room[6] & (left[5] | (left == 6'd0))) : 1'b1;
+            if (room[5]) begin
+                data_flags[3:0] = left[5] ? 4'd0 : ((left[4] | left[3]) ? 4'd8 : left[3:0]);
+                data_flags[7:4] = (left[5] | ~(left[4] | left[3])) ? 4'd0 : (left[4] ? 4'd8 : {1'b0, left[2:0]});
+            end else begin
+                data_flags[3:0] = open ? 4'd8 : 4'd0;
+                data_flags[7:4] = open ? 4'd8 : 4'd0;
+            end
+        end
+    endfunction
+
+    // Header room of a link group in the same form, split after bit 1: {128
+    // and above, 128 to 131, below 4, low two bits}
+    function [4:0] link_hdr_room;
+        input [7:0] limit;
+        input [7:0] used;
+        reg   [5:0] high;
+        reg   [5:0] high_up;
+        reg         same;
+        reg         same_up;
+        reg         below;
+        reg         below_up;
+        begin
+            high     = used[7:2];
+            high_up  = used[7:2] + 6'd1;
+            same     = (limit[6:2] == high[4:0]);
+            same_up  = (limit[6:2] == high_up[4:0]);
+            below    = (limit[6:2] < high[4:0]);
+            below_up = (limit[6:2] < high_up[4:0]);
+            link_hdr_room[1:0] = limit[1:0] - used[1:0];
+            if (limit[1:0] < used[1:0]) begin
+                link_hdr_room[2] = same_up & (limit[7] == high_up[5]);
+                link_hdr_room[3] = same_up & (limit[7] != high_up[5]);
+                link_hdr_room[4] = limit[7] ^ high_up[5] ^ below_up;
+            end else begin
+                link_hdr_room[2] = same & (limit[7] == high[5]);
+                link_hdr_room[3] = same & (limit[7] != high[5]);
+                link_hdr_room[4] = limit[7] ^ high[5] ^ below;
+            end
+        end
+    endfunction
+
+    // Header room of an uplink group with this cycle's returned credit, in
+    // the same form, from its registered room
+    function [4:0] uplink_hdr_room;
+        input [7:0] room;
+        input       credit;
+        reg   [2:0] low;
+        reg   [5:0] high;
+        begin
+            low  = {1'b0, room[1:0]} + {2'b00, credit};
+            high = room[7:2];
+            uplink_hdr_room[1:0] = low[1:0];
+            if (low[2]) begin
+                uplink_hdr_room[2] = (high == 6'h3f);
+                uplink_hdr_room[3] = (high == 6'h1f);
+                uplink_hdr_room[4] = high[5] ^ (high[4:0] == 5'h1f);
+            end else begin
+                uplink_hdr_room[2] = (high == 6'h00);
+                uplink_hdr_room[3] = (high == 6'h20);
+                uplink_hdr_room[4] = high[5];
+            end
+        end
+    endfunction
+
+    // Header flags after the last grant, as {room for this edge's grant and
+    // one more, room for one}. Room beyond 128 is outside the partner's
+    // window and counts as none.
+    function [1:0] hdr_flags;
+        input [4:0] room;
+        input       took;
+        reg   [2:0] fits;               // bit n-1: room at least n and at most 128 + n
+        begin
+            if (room[2]) begin
+                fits[0] = (room[1:0] != 2'd0);
+                fits[1] = room[1];
+                fits[2] = (room[1:0] == 2'd3);
+            end else if (room[4]) begin
+                fits[0] = room[3] & ~room[1];
+                fits[1] = room[3] & (room[1:0] != 2'd3);
+                fits[2] = room[3];
+            end else begin
+                fits = 3'b111;
+            end
+            hdr_flags = took ? fits[2:1] : fits[1:0];
         end
     endfunction
 
@@ -109,11 +255,11 @@ module sched #(
     reg  [3:0]       cr_data_q;
 
     reg  [14:0]      hdr_ok;                // per output o and class c at 3*o+c
-    reg  [8*15-1:0]  hdr_used;
     reg  [4*15-1:0]  data_avail;            // credits available, at most 8
-    reg  [12*15-1:0] data_used;
-    reg  [8*3-1:0]   up_hdr_limit;
-    reg  [12*3-1:0]  up_data_limit;
+    reg  [8*12-1:0]  hdr_used;              // links
+    reg  [12*12-1:0] data_used;
+    reg  [8*3-1:0]   up_hdr_room;           // uplink: limit less used
+    reg  [12*3-1:0]  up_data_room;
 
     reg  [5*4-1:0]   space;                 // free link FIFO entries
     reg  [3:0]       room_ok;               // a largest TLP fits
@@ -400,79 +546,84 @@ module sched #(
     // ------------------------------------------------------------------------
     // Credit counters and flags per output and class
     // ------------------------------------------------------------------------
-    // The counters take the last edge's grant from the grant registers. A
-    // group granted on this edge gets flags for its credit less a full TLP
-    // (8 data credits), so that the grant only selects between two values.
+    // The counters take the last edge's grant from the grant registers. The
+    // room ahead of that grant comes from registers alone, and its debit then
+    // moves only the low five bits. A group granted on this edge gets flags
+    // for its credit less a full TLP (8 data credits), so that the grant only
+    // selects between two values.
     generate
         for (o = 0; o < 5; o = o + 1) begin : g_credit_out
             for (c = 0; c < 3; c = c + 1) begin : g_credit_class
                 localparam K = 3*o + c;
 
                 wire        restart;
-                wire [7:0]  hdr_limit;
-                wire [11:0] data_limit;
                 wire        took;
-                wire [7:0]  hdr_used_now;
-                wire [11:0] data_used_now;
-                wire [7:0]  hdr_left;
-                wire [11:0] data_left;
-                wire        hdr_one;
-                wire        hdr_two;
-                wire [4:0]  data_short;
-                wire [4:0]  data_short_less;
+                wire [3:0]  debit;
+                wire [4:0]  hdr_room;
+                wire [7:0]  data_room;
+                wire [1:0]  hdr_next;
+                wire [7:0]  data_next;
                 wire        take;
 
-                if (o < 4) begin : g_link
-                    assign restart    = tx_restart[o];
-                    assign hdr_limit  = fc_hdr_limit[24*o + 8*c +: 8];
-                    assign data_limit = fc_data_limit[36*o + 12*c +: 12];
-                end else begin : g_uplink
-                    wire        credit_in = cr_valid_q & (cr_class_q == c);
-                    wire [7:0]  hdr_sum   = up_hdr_limit[8*c +: 8] + {7'd0, credit_in};
-                    wire [11:0] data_sum  = up_data_limit[12*c +: 12] + ({8'd0, cr_data_q} & {12{credit_in}});
+                assign took  = last_out[o] & last_credit_class[3*o+c];
+                assign debit = last_dcred[4*o +: 4] & {4{took}};
 
-                    assign restart    = ~up_ready;
-                    assign hdr_limit  = hdr_sum;
-                    assign data_limit = data_sum;
+                if (o < 4) begin : g_link
+                    wire [7:0]  hdr_limit  = fc_hdr_limit[24*o + 8*c +: 8];
+                    wire [11:0] data_limit = fc_data_limit[36*o + 12*c +: 12];
+                    wire [7:0]  hdr_count  = hdr_used[8*K +: 8];
+                    wire [11:0] data_count = data_used[12*K +: 12];
+                    wire [5:0]  count_low  = {1'b0, data_count[4:0]} + {2'b00, debit};
+                    wire [6:0]  count_high = data_count[11:5] + {6'd0, count_low[5]};
+
+                    assign restart   = tx_restart[o];
+                    assign hdr_room  = link_hdr_room(hdr_limit, hdr_count);
+                    assign data_room = link_room(data_limit, data_count);
 
                     always @(posedge clk) begin
                         if (!rst_n || restart) begin
-                            up_hdr_limit[8*c +: 8]    <= 8'd0;
-                            up_data_limit[12*c +: 12] <= 12'd0;
+                            hdr_used[8*K +: 8]    <= 8'd0;
+                            data_used[12*K +: 12] <= 12'd0;
                         end else begin
-                            up_hdr_limit[8*c +: 8]    <= hdr_sum;
-                            up_data_limit[12*c +: 12] <= data_sum;
+                            hdr_used[8*K +: 8]    <= hdr_count + {7'd0, took};
+                            data_used[12*K +: 12] <= {count_high, count_low[4:0]};
+                        end
+                    end
+                end else begin : g_uplink
+                    wire        credit_in  = cr_valid_q & (cr_class_q == c);
+                    wire [3:0]  credit     = cr_data_q & {4{credit_in}};
+                    wire [7:0]  hdr_store  = up_hdr_room[8*c +: 8];
+                    wire [11:0] data_store = up_data_room[12*c +: 12];
+                    wire [6:0]  store_low  = {2'b00, data_store[4:0]} + {3'b000, credit} - {3'b000, debit};
+                    wire [6:0]  store_high = data_store[11:5] + {{6{store_low[6]}}, store_low[6] | store_low[5]};
+
+                    assign restart   = ~up_ready;
+                    assign hdr_room  = uplink_hdr_room(hdr_store, credit_in);
+                    assign data_room = uplink_room(data_store, credit);
+
+                    always @(posedge clk) begin
+                        if (!rst_n || restart) begin
+                            up_hdr_room[8*c +: 8]    <= 8'd0;
+                            up_data_room[12*c +: 12] <= 12'd0;
+                        end else begin
+                            up_hdr_room[8*c +: 8]    <= hdr_store + {7'd0, credit_in} - {7'd0, took};
+                            up_data_room[12*c +: 12] <= {store_high, store_low[4:0]};
                         end
                     end
                 end
 
-                // Credit left after the last edge's grant
-                assign took          = last_out[o] & last_credit_class[3*o+c];
-                assign hdr_used_now  = hdr_used[8*K +: 8] + {7'd0, took};
-                assign data_used_now = data_used[12*K +: 12] + ({8'd0, last_dcred[4*o +: 4]} & {12{took}});
-                assign hdr_left      = hdr_limit - hdr_used_now;
-                assign data_left     = data_limit - data_used_now;
-
-                // A limit ahead by more than 128 headers or 2048 data units is
-                // outside the partner's window and counts as no credit.
-                assign hdr_one         = (hdr_left >= 8'd1) & (hdr_left <= 8'd129);
-                assign hdr_two         = (hdr_left >= 8'd2) & (hdr_left <= 8'd130);
-                assign data_short      = (data_left > 12'd2048) ? 5'd0 : ((data_left > 12'd24) ? 5'd24 : data_left[4:0]);
-                assign data_short_less = (data_short < 5'd8) ? 5'd0 : (data_short - 5'd8);
+                assign hdr_next  = hdr_flags(hdr_room, took);
+                assign data_next = data_flags(data_room, debit);
 
                 assign take = out_granted[o] & out_credit_class[3*o+c];
 
                 always @(posedge clk) begin
                     if (!rst_n || restart) begin
-                        hdr_ok[K]             <= 1'b0;
-                        hdr_used[8*K +: 8]    <= 8'd0;
-                        data_avail[4*K +: 4]  <= 4'd0;
-                        data_used[12*K +: 12] <= 12'd0;
+                        hdr_ok[K]            <= 1'b0;
+                        data_avail[4*K +: 4] <= 4'd0;
                     end else begin
-                        hdr_ok[K]             <= take ? hdr_two : hdr_one;
-                        hdr_used[8*K +: 8]    <= hdr_used_now;
-                        data_avail[4*K +: 4]  <= take ? clamp8(data_short_less) : clamp8(data_short);
-                        data_used[12*K +: 12] <= data_used_now;
+                        hdr_ok[K]            <= take ? hdr_next[1] : hdr_next[0];
+                        data_avail[4*K +: 4] <= take ? data_next[7:4] : data_next[3:0];
                     end
                 end
             end
