@@ -221,7 +221,9 @@ module slot_alloc (
                     end else begin
                         advertised[c] <= offer_hit ? adv_after + 6'd1 : adv_after;
                         data_adv[c]   <= offer_hit ? data_more : data_after;
-                        if (advertised[c] == HDR_TARGET) begin
+                        // Done once nothing more can be offered, so that a
+                        // restart with occupied slots still raises ready
+                        if (!eligible[c]) begin
                             reached[c] <= 1'b1;
                         end
                     end
