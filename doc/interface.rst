@@ -407,8 +407,8 @@ In the tile's transmit direction the following rules hold.
   is high.
 * The transmit session starts again once R is high, the flush of the ended
   session is complete, and a copy of the partner's limits taken in the new
-  session has crossed into the core clock domain. This is about 14 link cycles
-  after R rises (13.2 ns in simulation).
+  session has crossed into the core clock domain. The first half of the new
+  session is on the pins about 15 link cycles after R rises, in simulation.
 * Partner limits are zero at the start of the transmit session. The tile drops
   every partner update that it samples at the link_clk edge at which R falls
   or at which it samples P low, and at the 4 edges that follow, 5 link cycles
@@ -417,8 +417,10 @@ In the tile's transmit direction the following rules hold.
   domain. The partner repeats its limits (section 5.3), so the tile learns them
   after a restart.
 * A TLP that is on the pins when a core reset asserts is finished whole. A TLP
-  that is on the pins when P falls may be finished or cut. A link reset cuts a
-  TLP on the pins at the next link_clk edge. The first half that the tile sends
+  that is on the pins when P falls is cut from the edge after the tile samples
+  P low, because the partner ignores the pins while P is low and a finished
+  tail would reach it as a fragment after a low of one cycle. A link reset cuts
+  a TLP on the pins at the next link_clk edge. The first half that the tile sends
   after any of these is a sop half, so the partner never receives a fragment.
 
 5.2 Uplink session
@@ -827,8 +829,9 @@ address or resource, or states that the order is free.
      - Received beats are discarded. A TLP on up_tx is cut at the first edge
        together with up_rx_ready, and the fabric discards it.
    * - P falls while a TLP is on a link's transmit pins
-     - The TLP may be finished or cut. The first half that the tile sends
-       after R rises again is a sop half of the new session.
+     - The TLP is cut from the edge after P is sampled low. The first half
+       that the tile sends after R rises again is a sop half of the new
+       session.
    * - A slot is freed on an input in the same cycle as a TLP arrives there
      - Both take effect. At most one new credit is granted per cycle and
        input.

@@ -192,11 +192,21 @@ for data only where back-to-back grants of one group leave fewer than the
 next need plus 8 data credits. S2 is then a flag select, the rank and class
 choice and the arbiter.
 
+To keep the update short, the room ahead of the last grant's debit is formed
+from registers alone, beside the debit select. For a link, the upper bits of
+the limit are compared with the consumed count and with the count plus one,
+and the borrow out of the low bits picks the result, so no carry runs through
+the upper bits. The debit of 0 to 8 then reaches only a narrow subtract and
+the clamp. The scheduler with this update was proved equal to the one with
+full-width subtracts, cycle by cycle at every port, by k-induction at W = 8
+and W = 16.
+
 A header limit more than 129 credits ahead of the consumed count, or a data
 limit more than 2048 credits ahead, counts as no credit. The partners and the
 fabric must stay within 128 header and 2048 data credits (tl_tile Interface
-Specification, section 5.3). The uplink's credit beats are summed into limits
-of the same form, which stay at zero while up_rx_ready is low. A link's
+Specification, section 5.3). The uplink keeps one room register per class,
+the credits given less those consumed, which the credit beats raise and the
+grants lower, and which stays at zero while up_rx_ready is low. A link's
 consumed counts and flags restart when its transmit session starts.
 
 For a link output, sched counts the free entries of the TX FIFO, from 16 at
@@ -583,8 +593,13 @@ ends with R falling, on which the partner restarts its limits. The tile's
 consumed counts can then restart at zero, even after a core reset during a
 receive restart. The transmit session starts once R is high, the TX FIFO
 flush has ended, and a copy of the partner's limits taken in the new session
-has reached the core. This is about 14 link cycles after R rises (13.2 ns
-measured), and sched grants to the link only from then on.
+has reached the core, and sched grants to the link only from then on. The
+first half of the new session is on the pins about 15 link cycles after R
+rises, one cycle later than without the read stage of link_tx, which holds
+the selected half ahead of the port register so that the wire to the south
+edge has a cycle of its own. The receive FIFO is read out to its last
+complete TLP before it is flushed, so complete TLPs taken before R fell stay
+in the tile, and rx_restart can follow R by up to 8 core cycles more.
 
 The partner may send updates of the ended session until two link cycles after
 it samples R low. The tile therefore drops partner updates for 5 link cycles
