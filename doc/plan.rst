@@ -471,13 +471,15 @@ Row               W     Cells      Flip-flops  Standard cells um2  Core um      
 Planned           16    104,000    \-          about 20,000        265 x 370      52%          \-
 First synthesis   16    171,416    70,486      31,435              304.1 x 427.7  51.8%        3.9%
 Chosen depth      8     155,960    68,798      29,460              299.4 x 421.2  51.7%        2.9%
+After fixes       8     158,208    69,260      29,710              300.2 x 421.2  51.8%        2.4%
 ================  ====  =========  ==========  ==================  =============  ===========  =====
 
 At W = 8 the netlist holds 86,270 logic cells, 68,798 flip-flops and 892
-clock gates. The corrected planned size is therefore about 156,000 standard
-cells, three times the first estimate of the requirements. The limit for the
+clock gates. The link read stage and the shorter credit update added about
+2,200 cells, so the corrected planned size is about 158,000 standard cells,
+three times the first estimate of the requirements. The limit for the
 synthesized netlist is 150,000 standard cells, buffers and ties aside, and
-the netlist exceeds it by about 4%. No depth in the accepted range comes
+the netlist exceeds it by about 5%. No depth in the accepted range comes
 closer, since 8 is the smallest, and no function is removed to reach a size,
 so this miss stays open and listed.
 

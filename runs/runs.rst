@@ -1,0 +1,42 @@
+.. ----------------------------------------------------------------------------
+.. runs.rst    Table of the implementation runs of tl_tile
+.. ----------------------------------------------------------------------------
+
+==============
+tl_tile runs
+==============
+
+1 Run table
+===========
+
+Each row below is one run of the flow on the full tile. Slack is setup slack
+at the SS corner in func mode, with ideal clocks and placement parasitics
+until a clock tree exists. Hold, overflow and DRC stay empty until the run
+reaches the stage that measures them. Areas are standard cells without taps
+and fill.
+
+====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
+Run   Stage reached      W      Cells        core_clk WNS    link_clk   TNS (ps)    Hold  Overflow   Cell area
+                                             (ps)            WNS (ps)                                 (um2)
+====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
+1     synthesis          16     171,416      -63 (estimate)  \-         \-          \-    \-         31,435
+2     placement          16     171,416      -17.1           +29.2      -20.3       \-    27 edges   36,573
+3     synthesis          8      155,960      \-              \-         \-          \-    \-         29,460
+4     placement          8      155,960      -8.7            -102.2     -308.4      \-    not run    34,475
+5     placement          8      156,384      -236.9          -12.6      -816.1      \-    not run    34,513
+6     placement          8      158,208      +17.3           +34.3      0           \-    not run    34,758
+====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
+
+The records of the runs that decided something are listed below.
+
+=====  ===================================  ==========================================
+Runs   Record                               Decision
+=====  ===================================  ==========================================
+1, 3   Window depth and size                W = 8, corrected planned size
+2, 4   First placement                      floorplan kept, link transmit read path
+5, 6   Placement timing closed              credit flag update, link read stage
+=====  ===================================  ==========================================
+
+Run 6 is the placement of the continuous integration at commit a5a9737,
+from a clean checkout. Its shift-mode setup slack at SS is +4,469.9 ps, on a
+path from an uplink port register into a lockup latch.
