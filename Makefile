@@ -81,11 +81,15 @@ ci-floorplan:
 # Pictures
 # ============================================================================
 
+# Cells show only at 0.25 um a pixel, so the picture is drawn at that scale
+# and halved with ImageMagick (Debian package imagemagick)
 picture:
 	$(PNR_CMD) $(PNR_FIXED) run OPENROAD_EXE=$$(command -v openroad) \
 	    RUN_SCRIPT=$(abspath scripts/picture.tcl) \
 	    PICTURE_DEF=$(abspath $(EXPORT_DIR))/$(STAGE).def \
-	    PICTURE_PNG=$(abspath doc/layout_$(STAGE).png)
+	    PICTURE_PNG=$(abspath $(EXPORT_DIR))/$(STAGE).png \
+	    PICTURE_RESOLUTION=0.25
+	magick $(EXPORT_DIR)/$(STAGE).png -resize 50% -colors 32 doc/layout_$(STAGE).png
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/export $(BUILD)/equiv $(BUILD)/signoff

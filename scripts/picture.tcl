@@ -23,7 +23,7 @@ foreach name {VDD VSS} {
     }
 }
 
-set resolution 0.5
+set resolution 0.25
 if {[info exists ::env(PICTURE_RESOLUTION)]} {
     set resolution $::env(PICTURE_RESOLUTION)
 }
