@@ -10,9 +10,13 @@ requirements and the plan alone, by working concrete cases through it. The
 first review gave R1 to R14 and the second, on the corrected plan, gave cases
 C1 to C6. Every finding was fixed in the plan, except R13, which showed no
 fault of the plan as written. One more finding, L1, came from the link unit
-bench after the RTL was written, and its fix changed the tl_tile Interface
+bench after the RTL was written, and three, M1 to M3, from the protocol
+models. Their fixes changed the tl_tile Interface Specification and the tl_tile
 Specification. Where the RTL as built makes a fix differently from the plan
-as reviewed, the fix column gives the design as built.
+as reviewed, the fix column gives the design as built. These changes, the
+two ranks with the window's exclusion of the last grant, transmission only
+while the tile's ready is high, and ready after a restart once no more credit
+can be granted, have not yet had a review of their own.
 
 The checks named below are the testbench runs (+test=workload,
 uplink_to_link, mixed, config, credits, reuse, reset_core, reset_link and
@@ -238,3 +242,30 @@ The findings are listed in the following table.
        session ends with that ready falling, on which the partner restarts
        its limits.
      - The link unit bench, test partner_core. +test=partner_reset.
+   * - M1
+     - After a link restart, an input holds 64 MRd that wait for NP credit at
+       the uplink. Ready waits until every class holds 32 credits, which the
+       occupied slots never allow, so the write that the host waits for is
+       never sent.
+     - high
+     - Ready rises once the credit rule can grant nothing more in any class,
+       with the limits then advertised. A class may start with fewer credits
+       and receives the rest as its slots free.
+     - The message model, run fail_ready_full. +test=reset_link with held
+       requests.
+   * - M2
+     - The oldest posted write of a group lacks data credits and a younger
+       one fits. If S2 takes the oldest rank that passes every mask, the
+       younger write passes the older.
+     - high
+     - Only the head rank of a group may be granted, and the credit, space
+       and macro checks apply to it alone.
+     - The pipeline model, run fail_rank_skip. The scheduler unit bench.
+   * - M3
+     - A TLP cut by a restart keeps its slot, or is queued with the payload
+       of an older TLP in that slot.
+     - medium
+     - The parser drops a cut TLP, frees its slot at the restart and never
+       queues it, and the drop is not counted.
+     - The message model, runs fail_cut_tlp_kept and fail_cut_tlp_queued.
+       The ingress unit bench, +test=partner_reset.
