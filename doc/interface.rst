@@ -62,6 +62,11 @@ scan_out       out   16     scan_clk  Serial output of chain n on bit n
 The 16 chains are balanced. Their lengths and order are given in the
 integration notes.
 
+While scan_mode is 1 and scan_en is 0, as in the capture cycles of a scan
+test, the tile works as in functional mode with both clock trees on scan_clk,
+and each reset pin reaches its logic without a synchronizer. The minimum reset
+lengths of section 11.5 are then counted in scan_clk cycles.
+
 2.3 Link receive
 ----------------
 
