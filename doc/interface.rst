@@ -59,8 +59,8 @@ scan_in        in    16     scan_clk  Serial input of chain n on bit n
 scan_out       out   16     scan_clk  Serial output of chain n on bit n
 =============  ====  =====  ========  ====================================================
 
-The 16 chains are balanced. Their lengths and order are given in the
-integration notes.
+The 16 chains are balanced. Their lengths are given in the tl_tile
+Integration Notes, section 3.
 
 While scan_mode is 1 and scan_en is 0, as in the capture cycles of a scan
 test, the tile works as in functional mode with both clock trees on scan_clk,

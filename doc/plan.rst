@@ -752,9 +752,9 @@ Static IR drop is analysed with 6 mW for each fakeram7_256x256 and 2 mW for
 each fakeregfile_128x64 at 800 MHz, 80 mW for the 20 macros. The
 standard-cell power comes from the activity of the sustained workload. The
 supply enters at source points on the M9 straps at the chip's bump sites, as
-the integration notes give them. The limit of 2% per rail holds for the drop
-inside the tile from those source points, and the chip's own grid adds its
-drop above them.
+the tl_tile Integration Notes, section 4, give them. The limit of 2% per rail
+holds for the drop inside the tile from those source points, and the chip's
+own grid adds its drop above them.
 
 13 Sign-off Targets
 ===================
