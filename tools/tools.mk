@@ -52,8 +52,11 @@ synth: $(SYNTH_NETLIST)
 # synth step only copies. Later calls name the copy and its constraints as
 # old files, or every stage would run again. The barred cells go on the
 # command line, since the platform sets its own list after the design's
-# configuration. SDFH stays free there, so that scan flops can be sized.
-PNR_DONT_USE  = *x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*
+# configuration. The HB delay cells stay free for hold repair, and SDFH
+# stays free so that scan flops can be sized.
+PNR_DONT_USE  = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* \
+                *xp75_ASAP7* AOI*xp67_ASAP7* OAI*xp67_ASAP7* INVxp67_ASAP7* \
+                NAND2xp67_ASAP7* NOR2xp67_ASAP7* SDFL* ICG* DFFHQx4*
 FLOW_CONFIG  ?= flow/config.mk
 PNR_DIR       = $(BUILD)/pnr
 PNR_RESULTS   = $(abspath $(PNR_DIR))/results/asap7/$(TOP)/base
@@ -112,6 +115,19 @@ reset-check:
 
 sim-synth: $(GATE_CELLS) $(SYNTH_NETLIST)
 	$(SIM_GATE_CMD) $(SYNTH_NETLIST)
+
+# Shift through every scan chain of a netlist, against the chain order that
+# the layout flow recorded
+SCAN_NETLIST ?= $(PNR_RESULTS)/6_final.v
+SCAN_CHAINS  ?= $(abspath $(PNR_DIR))/reports/asap7/$(TOP)/base/scan_chains.txt
+SCAN_DIR      = $(BUILD)/scan
+scan-shift: $(GATE_CELLS)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/scan_chains_svh.py $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.svh
+	$(POPPY) sim --top scan_shift_tb --seed 1 --threads $(THREADS) -I $(SCAN_DIR) -nospecify \
+	    $(GATE_CELLS) $(KIT_CELLS) $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
+	    > $(SCAN_DIR)/scan_shift.log 2>&1 || (tail -30 $(SCAN_DIR)/scan_shift.log; exit 1)
+	grep "scan shift:" $(SCAN_DIR)/scan_shift.log
 
 # ============================================================================
 # Equivalence
