@@ -9,8 +9,8 @@ include tools/tools.mk
 SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/tl_tile.toml
 
-.PHONY: all model bench floorplan place ci ci-bench ci-place ci-equiv ci-early \
-        ci-floorplan export-stage picture clean
+.PHONY: all model bench floorplan place cts grt route finish layout ci ci-bench ci-place ci-equiv ci-early \
+        ci-floorplan export-stage picture clean layout-report final-files signoff
 
 all: place
 
@@ -42,6 +42,32 @@ floorplan: $(PNR_NETLIST)
 
 place: floorplan
 	$(PNR_CMD) $(PNR_FIXED) do-place
+
+# Each later stage starts from the saved database of the one before, so a
+# change redoes only the stages from where it acts
+cts:
+	$(PNR_CMD) $(PNR_FIXED) do-cts
+
+grt:
+	$(PNR_CMD) $(PNR_FIXED) do-grt
+
+route:
+	$(PNR_CMD) $(PNR_FIXED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+finish:
+	$(PNR_CMD) $(PNR_FIXED) do-finish do-gds
+
+layout: place cts grt route finish
+
+# The routed tile as sign-off reads it, and the supply feed points of its
+# straps under the assumed bump array (signoff/bumps.toml, committed)
+FINAL_DIR = $(BUILD)/final
+final-files:
+	mkdir -p $(FINAL_DIR)
+	cp $(PNR_RESULTS)/6_final.def $(FINAL_DIR)/$(TOP).def
+	cp $(PNR_RESULTS)/6_final.gds $(FINAL_DIR)/$(TOP).gds
+	cp $(PNR_RESULTS)/6_final.v $(FINAL_DIR)/$(TOP).v
+	python3 scripts/bump_sources.py $(FINAL_DIR)/$(TOP).def signoff/bumps.toml
 
 # DEF and netlist of a stage, e.g. make export-stage STAGE=3_place
 STAGE ?= 3_place
@@ -77,6 +103,48 @@ ci-floorplan:
 	$(PNR_CMD) $(PNR_FIXED) run OPENROAD_EXE=$$(command -v openroad) \
 	    RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
 	    CHECK_DEF=$(abspath $(EXPORT_DIR))/3_place.def
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+
+# Everything from the sources: the whole sign-off run, one at a time since it
+# needs most of the machine's memory, then the project's own layout checks
+SIGNOFF_JOBS ?= 2
+signoff: synth layout final-files
+	mkdir -p $(BUILD)/signoff
+	status=0; \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) \
+	    > $(BUILD)/signoff/$(TOP).log 2>&1 || status=1; \
+	tail -3 $(BUILD)/signoff/$(TOP).log; \
+	$(MAKE) -j 6 layout-report || status=1; \
+	$(MAKE) scan-shift SCAN_NETLIST=$(abspath $(FINAL_DIR))/$(TOP).v || status=1; \
+	$(MAKE) reset-check || status=1; \
+	exit $$status
+
+# ============================================================================
+# Layout figures of the project's own
+# ============================================================================
+
+# Clock trees, hold buffers by cause, threshold mix and utilization of the
+# routed tile, one session for each mode and corner (make -j 6 layout-report)
+REPORT_DIR      = $(BUILD)/report
+REPORT_DEF     ?= $(PNR_RESULTS)/6_final.def
+REPORT_SPEF    ?= $(PNR_RESULTS)/6_final.spef
+REPORT_SESSIONS = func-WC func-TC func-BC shift-WC shift-TC shift-BC
+
+layout-report: $(foreach session,$(REPORT_SESSIONS),layout-report-$(session))
+	python3 scripts/layout_summary.py $(REPORT_DIR) | tee $(REPORT_DIR)/summary.txt
+
+layout-report-%:
+	mkdir -p $(REPORT_DIR)
+	$(PNR_CMD) $(PNR_FIXED) run OPENROAD_EXE=$$(command -v openroad) \
+	    RUN_SCRIPT=$(abspath scripts/layout_report.tcl) RUN_LOG_NAME_STEM=report_$* \
+	    REPORT_MODE=$(word 1,$(subst -, ,$*)) REPORT_CORNER=$(word 2,$(subst -, ,$*)) \
+	    REPORT_SDC=$(abspath constraints/$(word 1,$(subst -, ,$*)).sdc) \
+	    REPORT_DEF=$(abspath $(REPORT_DEF)) REPORT_SPEF=$(abspath $(REPORT_SPEF)) \
+	    REPORT_OUT=$(abspath $(REPORT_DIR))/$*.tsv > $(REPORT_DIR)/$*.log 2>&1 \
+	    || (tail -20 $(REPORT_DIR)/$*.log; exit 1)
 
 # ============================================================================
 # Pictures

@@ -19,9 +19,11 @@ export VERILOG_FILES          = $(sort $(wildcard $(TL_PROJECT_DIR)/rtl/*.v))
 export SDC_FILE               = $(TL_PROJECT_DIR)/constraints/func.sdc
 
 # DONT_USE_CELLS goes on make's command line, because the platform's config.mk
-# sets it after this file:
-#   DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDFL* ICG* DFFHQx4*"
-# DFFHQx4 has no scan twin. SDFH stays usable so that scan flops can be sized.
+# sets it after this file. It bars the weak xp cells but for the HB delay
+# cells, which pad hold in a quarter of the area of buffers, the scan flops
+# with an inverted clock, the clock gates (only instantiated ones stay) and
+# DFFHQx4, which has no scan twin. SDFH stays usable so that scan flops can
+# be sized.
 
 # ----------------------------------------------------------------------------
 # Libraries and corners
@@ -89,11 +91,29 @@ export SKIP_REPORT_METRICS    = 1
 # Clock tree
 # ----------------------------------------------------------------------------
 
-# Port budgets count from the built tree, so timing is repaired in POST_CTS_TCL
-# after the constraints are read again; SDC_FILE is unset by then.
-export TL_SDC_FILE            = $(SDC_FILE)
+# The macro clock pins are sinks of the register tree, balanced with the
+# registers. Port budgets count from the built tree, so timing is repaired
+# in POST_CTS_TCL after the constraints are read again; SDC_FILE is unset by
+# then. The repair reads flow.sdc, which leaves scan_en free so that scan
+# paths get hold repair.
+export TL_SDC_FILE            = $(TL_PROJECT_DIR)/constraints/flow.sdc
 export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL            = $(TL_FLOW_DIR)/pre_cts.tcl
 export POST_CTS_TCL           = $(TL_FLOW_DIR)/post_cts.tcl
+
+# Skew is held to 30 ps, under the 80 ps target with room for routing. The
+# tree is built of SLVT buffers alone, which took the insertion delay from
+# about 450 to 370 ps at placement against LVT ones. A register clock slew of
+# 55 ps at SS stays under the 60 ps limit at TT.
+export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
+                                -max_skew 30 -max_slew 55 -no_inverters \
+                                -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
+                                           BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+
+# Margins in ps. The hold margin covers the difference between the flow's
+# estimates and sign-off's extraction at the fast corner.
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
 
 # ----------------------------------------------------------------------------
 # Final report

@@ -125,8 +125,8 @@ set hdr_width   [expr {double([$hdr_master getWidth]) / $dbu}]
 set hdr_height  [expr {double([$hdr_master getHeight]) / $dbu}]
 
 set ::placed {}
-proc place {inst x y orient} {
-  set x [snap $x $::grid near]
+proc place {inst x y orient {shift 0.0}} {
+  set x [format %.3f [expr {[snap $x $::grid near] + $shift}]]
   set y [snap $y $::grid near]
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
   $inst setPlacementStatus LOCKED
@@ -167,6 +167,13 @@ set south_top  [expr {$core_ly + $::env(TL_SOUTH_BAND)}]
 set centre_y   [expr {($south_top + $uplink_y - $halo) / 2.0}]
 set pair_width [expr {2 * $hdr_width + $stack_gap}]
 set offset_x   20.0
+
+# A header store's pins are 24 nm squares on every M4 track of its west edge.
+# On the grid, an M5 track crosses each pin of an R0 store, and the router
+# then reached them by vias that broke the spacing of their neighbours (1,800
+# violations). Shifted by half an M5 pitch, R0 pins are reached along M4, as
+# those of MY stores are.
+set hdr_shift  0.024
 set offset_y   15.0
 set west_pair  [expr {$centre_x - $offset_x - $pair_width}]
 set east_pair  [expr {$centre_x + $offset_x}]
@@ -177,7 +184,7 @@ foreach {input x y} [list 0 $west_pair $lower_y \
                           3 $east_pair $lower_y \
                           2 $east_pair $upper_y \
                           4 [expr {$centre_x - $pair_width / 2}] $upper_y] {
-  place $macro(hdr_lo,$input) $x $y R0
+  place $macro(hdr_lo,$input) $x $y R0 $hdr_shift
   place $macro(hdr_hi,$input) [expr {$x + $hdr_width + $stack_gap}] $y MY
 }
 

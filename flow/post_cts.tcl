@@ -1,15 +1,21 @@
 # ----------------------------------------------------------------------------
 # post_cts.tcl    Timing repair once the clock tree is built
 # ----------------------------------------------------------------------------
+
+# ============================================================================
+# Timing repair
+# ============================================================================
 # The port delays count from the mean clock arrival, which the constraints
 # only find with the tree in place, so they are read again before repair.
+# SDC_FILE is unset by now; TL_SDC_FILE names the flow's constraints.
 
 set ::clock_tree_built 1
 read_sdc $::env(TL_SDC_FILE)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-repair_timing -setup -verbose
-repair_timing -hold -hold_margin 0.010 -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 detailed_placement
 check_placement -verbose
