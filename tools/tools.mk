@@ -101,9 +101,12 @@ SIM_FLAGS   = --top $(SIM_TOP) --seed $(SIM_SEED) --threads $(THREADS) $(SIM_ARG
 SIM_CMD      = $(POPPY) sim $(SIM_FLAGS) $(KIT_CELLS) $(SIM_BENCH) $(SIM_MODELS) $(RTL_FILES)
 SIM_GATE_CMD = $(POPPY) sim $(SIM_FLAGS) $(GATE_CELLS) $(KIT_CELLS) $(SIM_BENCH) $(SIM_MODELS)
 
-$(GATE_CELLS): tools/liberty.tcl
+# Layout repair may give flops the other flavours, so their models join
+GATE_SEQ    = $(foreach vt,LVT SLVT,--lib $(KIT_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib)
+
+$(GATE_CELLS): tools/liberty.tcl tools/tools.mk
 	mkdir -p $(SIM_DIR)
-	$(GATESYN) models $(shell tclsh tools/liberty.tcl) -o $@ 2> $(SIM_DIR)/models.log
+	$(GATESYN) models $(shell tclsh tools/liberty.tcl) $(GATE_SEQ) -o $@ 2> $(SIM_DIR)/models.log
 
 sim:
 	$(SIM_CMD)
