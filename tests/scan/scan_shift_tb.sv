@@ -1,0 +1,101 @@
+// ----------------------------------------------------------------------------
+// scan_shift_tb.sv    Shift through all 16 scan chains of a netlist
+// ----------------------------------------------------------------------------
+// Each flop of the kit's scan cell passes its inverted state on, so position
+// i of a chain holds the bit shifted in i + 1 edges before, inverted i times.
+module scan_shift_tb;
+
+    localparam int CHAINS = 16;
+    localparam int PERIOD = 10;
+
+    `include "scan_chains.svh"
+
+    logic        scan_clk  = 1'b0;
+    logic        scan_mode = 1'b1;
+    logic        scan_en   = 1'b1;
+    logic [15:0] scan_in   = '0;
+    wire  [15:0] scan_out;
+    int          errors    = 0;
+    int          longest;
+    int          shortest;
+    bit          pattern [CHAINS][$];
+
+    tl_tile dut (
+        .core_clk   (1'b0),
+        .link_clk   (1'b0),
+        .scan_clk   (scan_clk),
+        .core_rst_n (1'b1),
+        .link_rst_n (1'b1),
+        .scan_mode  (scan_mode),
+        .scan_en    (scan_en),
+        .scan_in    (scan_in),
+        .scan_out   (scan_out),
+        .tile_id    (3'd0)
+    );
+
+    always #(PERIOD / 2) scan_clk = ~scan_clk;
+
+    // Bit that position i of a chain holds after the last edge
+    function automatic logic loaded(int chain, int position);
+        int shifted = pattern[chain].size() - 1 - position;
+        return pattern[chain][shifted] ^ position[0];
+    endfunction
+
+    task automatic check_flop(int chain, int position, logic qn);
+        if (qn !== ~loaded(chain, position)) begin
+            if (errors < 20) begin
+                $display("chain %0d position %0d: QN %b, expected %b", chain, position, qn,
+                         ~loaded(chain, position));
+            end
+            errors++;
+        end
+    endtask
+
+    // New scan inputs while the clock is low, outputs read before each rising
+    // edge; returns after the edge that takes the last bit
+    task automatic shift(int cycles, bit compare);
+        repeat (cycles) begin
+            @(negedge scan_clk);
+            for (int chain = 0; chain < CHAINS; chain++) begin
+                int length = CHAIN_LENGTH[chain];
+                int total  = pattern[chain].size();
+                if (compare && total >= length) begin
+                    logic expected = ~(pattern[chain][total - length] ^ ((length - 1) % 2));
+                    if (scan_out[chain] !== expected) begin
+                        if (errors < 20) begin
+                            $display("chain %0d: scan_out %b after %0d edges, expected %b", chain,
+                                     scan_out[chain], total, expected);
+                        end
+                        errors++;
+                    end
+                end
+                scan_in[chain] = $urandom_range(0, 1);
+                pattern[chain].push_back(scan_in[chain]);
+            end
+        end
+        @(posedge scan_clk);
+        #1;
+    endtask
+
+    initial begin
+        longest  = 0;
+        shortest = CHAIN_LENGTH[0];
+        for (int chain = 0; chain < CHAINS; chain++) begin
+            longest  = (CHAIN_LENGTH[chain] > longest) ? CHAIN_LENGTH[chain] : longest;
+            shortest = (CHAIN_LENGTH[chain] < shortest) ? CHAIN_LENGTH[chain] : shortest;
+        end
+
+        // Load every chain, check each flop, then unload through scan_out
+        shift(longest, 1'b0);
+        check_loaded();
+        shift(longest + 2, 1'b1);
+
+        if (errors == 0) begin
+            $display("scan shift: %0d chains, %0d to %0d flops, PASS", CHAINS, shortest, longest);
+        end else begin
+            $error("scan shift: %0d mismatches, FAIL", errors);
+        end
+        $finish;
+    end
+
+endmodule
