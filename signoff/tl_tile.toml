@@ -1,8 +1,11 @@
 # ----------------------------------------------------------------------------
 # tl_tile.toml    Sign-off configuration of tl_tile
 # ----------------------------------------------------------------------------
-include = "signoff/tl_tile.limits.toml"
+include = ["signoff/tl_tile.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
+
+# About 235,000 instances: every tool gets three times its usual time
+patience = 3
 
 # ============================================================================
 # Files from the flow
