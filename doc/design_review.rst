@@ -15,8 +15,9 @@ models. Their fixes changed the tl_tile Interface Specification and the tl_tile
 Specification. Where the RTL as built makes a fix differently from the plan
 as reviewed, the fix column gives the design as built. These changes, the
 two ranks with the window's exclusion of the last grant, transmission only
-while the tile's ready is high, and ready after a restart once no more credit
-can be granted, have not yet had a review of their own.
+while the tile's ready is high, ready after a restart once no more credit
+can be granted, and macro clock pins balanced with the registers (R7), have
+not yet had a review of their own.
 
 The checks named below are the testbench runs (+test=workload,
 uplink_to_link, mixed, config, credits, reuse, reset_core, reset_link and
@@ -107,8 +108,12 @@ The findings are listed in the following table.
        3,460 macro input pins need buffers, which with scan hold reaches the
        10% budget.
      - high
-     - Each macro clock pin is driven one buffer level early, register skew is
-       held to about 30 ps, and the hold budget is split by cause.
+     - As built, the macro clock pins are sinks of the register tree,
+       balanced with the registers, and hold repair pads macro inputs with HB
+       delay cells. Driving them one level early overloaded tree nets (25 fF
+       a pin) or needed wires of up to 300 um, since most registers are
+       gated (tl_tile Specification, section 11). Skew is held to 30 ps and
+       the hold budget is split by cause.
      - Flow run, hold report after clock tree and route, macro-pin cause at FF
        within 300 um2, skew and insertion over all sinks.
    * - R8

@@ -74,10 +74,27 @@ order is written by the layout flow to its scan chain report.
 The block takes VDD and VSS on its M9 straps. The static IR budget of 2% per
 rail is for the drop inside the tile from the chip's source points, and the
 chip's grid adds its own drop above them, so the chip must hold its share to
-the rest of its budget. The IR analysis of the tile needs the bump sites of
-the chip over the tile, which are not yet given, and has not been run. For
-the analysis each fakeram7_256x256 is budgeted at 6 mW and each
-fakeregfile_128x64 at 2 mW at 800 MHz.
+the rest of its budget. For the analysis each fakeram7_256x256 is budgeted at
+6 mW and each fakeregfile_128x64 at 2 mW at 800 MHz.
+
+The chip has not given the bump sites over the tile yet. Until it does, the
+IR analysis takes the bump array listed in the following table, and feeds
+each rail at every M9 strap of that rail under a bump's pad, on the pad's
+centre line. The feed points are generated from the routed layout, so they
+follow the strap positions.
+
+==========================  ==================================================
+Item                        Value
+==========================  ==================================================
+Bump pitch                  40 um in x and y
+First bump                  20 um from the die's south-west corner
+Rails                       VDD where row plus column is even, VSS where odd
+Pad                         16 um square, over the M9 straps
+Bumps on the tile           35 VDD and 35 VSS
+==========================  ==================================================
+
+A denser or sparser bump array changes the drop inside the tile, and the
+analysis is repeated when the chip's bump map is given.
 
 5 Hand-off
 ==========

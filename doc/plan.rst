@@ -710,14 +710,22 @@ and rails, and M8 and M9 carry only power.
 
 Each tree is built from its root multiplexer with a skew target of 80 ps and
 an insertion target of 350 ps, counted over every sink including the macro
-clock pins. The macros' timing views are typical only, so their 50 ps input
-hold applies at FF too, where the clock-to-output of a register beside the pin
-is only 45 to 55 ps. Each macro clock pin is therefore driven one buffer level
-above the leaf buffers of its registers. It arrives about 30 ps early at FF
-and 50 ps at SS, which meets the macro input hold without buffers and gives
-the read paths the time that the write paths, with over 300 ps to spare, give
-up. Register-to-register skew is held to about 30 ps so that the total stays
-within 80 ps.
+clock pins. The tree builder holds skew to 30 ps, with room for routing, and
+uses SLVT buffers of sizes 4 to 16, which at placement gave about 370 ps of
+insertion against 450 ps with LVT buffers.
+
+The macros' timing views are typical only, so their 50 ps input hold applies
+at FF too, where the clock-to-output of a register beside the pin is only 45
+to 55 ps. The first plan drove each macro clock pin one buffer level above
+the leaf buffers of its registers, so that it arrives about 30 ps early at FF.
+The layout showed two obstacles. Each macro clock pin loads 25 fF, and a few
+of them joined to one net of the tree slowed the buffers behind it by over
+300 ps. Most registers sit behind clock gates, which the tree places high,
+so the ungated nets near the leaves lie up to 300 um from some macros. The
+macro clock pins are therefore sinks of the register tree, balanced with the
+registers, and hold repair pads the macro inputs with the kit's HB delay
+cells, which take about a quarter of the area of a buffer. The hold report
+shows what this costs against the macro-pin budget.
 
 In shift, the two trees hang off scan_clk with different insertion delays,
 which the lockup latches at the chain crossings absorb. The hold report gives
