@@ -64,6 +64,13 @@ proc tree_of {net} {
   return "none"
 }
 
+# The timer passes no clock through a clock gate whose test enable is held
+# high, so in shift the trees are measured with scan_en free, and held again
+# for hold
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+}
+
 set sinks {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
@@ -120,12 +127,17 @@ foreach tree [lsort [array names late_of]] {
 # Hold
 # ============================================================================
 
+if {$mode eq "shift"} {
+  set_case_analysis 1 [get_ports scan_en]
+}
+
 # The worst hold ends go to the session's log
 report_checks -path_delay min -group_path_count 10 -format end
 
-row hold_slack [format %.1f [sta::worst_slack_cmd min]]
+# The timer's own slack is in seconds
+row hold_slack [format %.1f [expr {[sta::worst_slack_cmd min] * 1e12}]]
 row hold_violations [sta::endpoint_violation_count min]
-row setup_slack [format %.1f [sta::worst_slack_cmd max]]
+row setup_slack [format %.1f [expr {[sta::worst_slack_cmd max] * 1e12}]]
 row setup_violations [sta::endpoint_violation_count max]
 
 # Inserted hold buffers by cause, from the pins that each chain of them
