@@ -152,10 +152,12 @@ layout-report-%:
 
 # Cells show only at 0.25 um a pixel, so the picture is drawn at that scale
 # and halved with ImageMagick (Debian package imagemagick)
+PICTURE_DEF ?= $(EXPORT_DIR)/$(STAGE).def
 picture:
-	$(PNR_CMD) $(PNR_FIXED) run OPENROAD_EXE=$$(command -v openroad) \
+	mkdir -p $(EXPORT_DIR)
+	QT_QPA_PLATFORM=offscreen $(PNR_CMD) $(PNR_FIXED) run OPENROAD_EXE=$$(command -v openroad) \
 	    RUN_SCRIPT=$(abspath scripts/picture.tcl) \
-	    PICTURE_DEF=$(abspath $(EXPORT_DIR))/$(STAGE).def \
+	    PICTURE_DEF=$(abspath $(PICTURE_DEF)) \
 	    PICTURE_PNG=$(abspath $(EXPORT_DIR))/$(STAGE).png \
 	    PICTURE_RESOLUTION=0.25
 	magick $(EXPORT_DIR)/$(STAGE).png -resize 50% -colors 32 doc/layout_$(STAGE).png

@@ -51,8 +51,11 @@ export GDS_ALLOW_EMPTY        = fake.*
 # Floorplan
 # ----------------------------------------------------------------------------
 
-# The outline is computed by floorplan.tcl from the netlist until RTL freeze;
-# DIE_AREA and CORE_AREA then take the frozen figures here.
+# The outline is frozen with the RTL: the figures that floorplan.tcl computed
+# from the netlist for 52% utilization at 1.4:1 (51.8% at the floorplan).
+# Without DIE_AREA and CORE_AREA it computes them again.
+export DIE_AREA               = 0 0 304.560 425.520
+export CORE_AREA              = 2.160 2.160 302.400 423.360
 export TL_TARGET_UTILIZATION  = 52
 export TL_ASPECT_RATIO        = 1.4
 export TL_MACRO_HALO          = 5
