@@ -52,6 +52,62 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops, chains and lockup latches are added by the layout flow"
 
+# Each crossing of a chain between the core and link trees has a lockup
+# latch, open while the launching tree's clock is low
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches at the scan chain crossings between the two clock trees"
+
+# ============================================================================
+# Crossings between core_clk and link_clk
+# ============================================================================
+
+# Request, acknowledge and state levels of each link's handshakes, and the
+# Gray pointers of the link FIFOs, each bit into a two-flop synchronizer
+[[crossing]]
+scheme = "synchroniser"
+from   = ["g_link[*].u_link_rx.fc_ack", "g_link[*].u_link_rx.fc_req", "g_link[*].u_link_rx.rd_state",
+          "g_link[*].u_link_rx.wr_ack", "g_link[*].u_link_rx.wr_need", "g_link[*].u_link_tx.adv_ack",
+          "g_link[*].u_link_tx.adv_req", "g_link[*].u_link_tx.rd_ack", "g_link[*].u_link_tx.rd_need",
+          "g_link[*].u_link_tx.wr_state", "g_link[*].u_link_tx.wr_gray", "g_link[*].u_link_tx.rd_gray",
+          "g_link[*].u_link_rx.wr_gray"]
+reason = "handshake levels and Gray pointers, each bit into its own synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["link_rst_n"]
+to     = ["u_clk_rst.u_link_rst_sync.meta", "u_clk_rst.u_link_rst_sync.sync"]
+reason = "link reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_clk_rst.u_core_rst_sync.meta", "u_clk_rst.u_core_rst_sync.sync"]
+reason = "core reset, asserted asynchronously and released through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_clk_rst.u_core_rst_sync.sync", "u_clk_rst.u_link_rst_sync.sync"]
+reason = "each domain's synchronized reset reaches the other's handshake synchronizers"
+
+# FIFO words and held values, read only while a synchronized pointer or
+# handshake says they are stable
+[[crossing]]
+scheme = "qualified"
+from   = ["g_link[*].u_link_tx.g_store[*].hi", "g_link[*].u_link_tx.g_store[*].lo",
+          "g_link[*].u_link_tx.g_store[*].flag", "g_link[*].u_link_tx.snap_init",
+          "g_link[*].u_link_tx.snap_hdr", "g_link[*].u_link_tx.snap_data",
+          "g_link[*].u_link_tx.snap_armed", "g_link[*].u_link_rx.g_store[*].flag",
+          "g_link[*].u_link_rx.g_store[*].hi", "g_link[*].u_link_rx.g_store[*].lo",
+          "g_link[*].u_link_rx.held_hdr", "g_link[*].u_link_rx.held_data"]
+reason = "link FIFO words and credit snapshots, read after the pointer or acknowledge that guards them is synchronized"
+
+[[crossing]]
+scheme = "static"
+from   = ["tile_id"]
+reason = "tile_id is strapped, and stable while core_rst_n is low and after"
+
 # ============================================================================
 # Ports without a budget in the limits
 # ============================================================================
