@@ -84,9 +84,10 @@ export-stage:
 
 ci: ci-bench synth ci-place ci-equiv ci-early ci-floorplan
 
-# The bench passes in full, so the mutants run in CI too
+# The bench passes in full, so the mutants run in CI too, and coverage since
+# RTL freeze
 ci-bench:
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants -j 8 --out $(BUILD)/signoff/ci_bench
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants,coverage -j 8 --out $(BUILD)/signoff/ci_bench
 
 # CI ends with placement: scan chains are stitched after global placement,
 # and the halos hold only once detailed placement has legalized the cells.

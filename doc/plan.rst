@@ -406,8 +406,18 @@ Utilization at floorplan         51.7%
 Utilization after placement      53.0%
 ===============================  ==================================
 
-The outline is not frozen yet. It is frozen at RTL freeze, from then on the
-flow takes it as fixed figures, and it joins the sign-off targets.
+The RTL is frozen as it stands since the last scheduler and link changes of
+the first placement runs, and the outline is frozen with it. The flow takes
+it as the fixed figures listed in the following table, and later RTL changes
+need a reason from a report, a review or a failing test.
+
+===============================  ==================================
+Frozen outline                   Value
+===============================  ==================================
+Die                              304.560 x 425.520 um, 129,596 um2
+Core                             300.240 x 421.200 um, 126,461 um2
+Utilization at floorplan         51.8%
+===============================  ==================================
 
 7 Window Depth and Size
 =======================

@@ -25,6 +25,10 @@ Run   Stage reached      W      Cells        core_clk WNS    link_clk   TNS (ps)
 4     placement          8      155,960      -8.7            -102.2     -308.4      \-    not run    34,475
 5     placement          8      156,384      -236.9          -12.6      -816.1      \-    not run    34,513
 6     placement          8      158,208      +17.3           +34.3      0           \-    not run    34,758
+7     routed, sign-off   8      158,208      +90.2 (sign-   met in     0           met,  0.4% of    41,074
+                                             off, both)     func                    func  die >100%
+8     routed             8      158,208      +77.5 (flow    met        0           met,  0.4% of    41,317
+                                             extraction)                            func  die >100%
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
 The records of the runs that decided something are listed below.
@@ -35,6 +39,7 @@ Runs   Record                               Decision
 1, 3   Window depth and size                W = 8, corrected planned size
 2, 4   First placement                      floorplan kept, link transmit read path
 5, 6   Placement timing closed              credit flag update, link read stage
+7, 8   First routed tile and sign-off run   SLVT tree, macro pins balanced, store shift
 =====  ===================================  ==========================================
 
 Run 6 is the placement of the continuous integration at commit a5a9737,
