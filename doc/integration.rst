@@ -100,7 +100,10 @@ analysis is repeated when the chip's bump map is given.
 ==========
 
 The hand-off views are GDS, LEF, Liberty at SS and FF, the netlist, SPEF,
-the constraints of both modes and the hold report. None is produced yet,
-because the tile is placed but not routed. The constraints of both modes are
-in the repository now, and the timing figures of the macros rest on their
-typical-only views, so every figure that depends on them is an estimate.
+the constraints of both modes and the hold report. The layout flow now
+builds the GDS, the routed netlist, the DEF and the SPEF under build/, and
+the layout report gives the hold buffers by cause. LEF and the Liberty
+views are not produced yet, since the tile is not signed off. The
+constraints of both modes are in the repository, and the timing figures of
+the macros rest on their typical-only views, so every figure that depends on
+them is an estimate.
