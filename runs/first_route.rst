@@ -98,8 +98,9 @@ placed netlist with the scan input of one flop of chain 5 tied low
 The whole sign-off run on run 7 was started once, alone on the machine, with
 two jobs and three times the usual time-outs. It had not finished when
 these results were recorded, after 2 hours 50 minutes: its DRC had judged 31
-of its 267 windows, and gate simulation 44 of its 96 runs. The checks that
-had reported are listed in the following table.
+of its 267 windows, and gate simulation 44 of its 96 runs. The mutant
+check, which CI runs in full and passes, had not reported either. The
+checks that had reported are listed in the following table.
 
 ===========  =======  ===============================================================
 Check        Result   Figure or cause
