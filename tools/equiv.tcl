@@ -8,6 +8,11 @@ lassign $argv work netlist hints threads
 set tools [file dirname [file normalize [info script]]]
 source $tools/liberty.tcl
 
+# Layout repair may give flops the other flavours; the macros stay last
+foreach vt {SLVT LVT} {
+    set liberty_files [linsert $liberty_files 1 $lib_dir/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib]
+}
+
 set gatesyn gatesyn
 set eqcheck eqcheck
 if {[info exists env(GATESYN)]} {
