@@ -52,11 +52,12 @@ synth: $(SYNTH_NETLIST)
 # synth step only copies. Later calls name the copy and its constraints as
 # old files, or every stage would run again. The barred cells go on the
 # command line, since the platform sets its own list after the design's
-# configuration. The HB delay cells stay free for hold repair, and SDFH
-# stays free so that scan flops can be sized.
+# configuration. The HB delay cells are barred too; the hold repair after
+# the tree frees them for itself. SDFH stays free so that scan flops can be
+# sized.
 PNR_DONT_USE  = *x1p*_ASAP7* *xp2_ASAP7* *xp25_ASAP7* *xp33_ASAP7* *xp5_ASAP7* \
                 *xp75_ASAP7* AOI*xp67_ASAP7* OAI*xp67_ASAP7* INVxp67_ASAP7* \
-                NAND2xp67_ASAP7* NOR2xp67_ASAP7* SDFL* ICG* DFFHQx4*
+                NAND2xp67_ASAP7* NOR2xp67_ASAP7* HB*_ASAP7* SDFL* ICG* DFFHQx4*
 FLOW_CONFIG  ?= flow/config.mk
 PNR_DIR       = $(BUILD)/pnr
 PNR_RESULTS   = $(abspath $(PNR_DIR))/results/asap7/$(TOP)/base
