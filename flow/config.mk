@@ -19,11 +19,11 @@ export VERILOG_FILES          = $(sort $(wildcard $(TL_PROJECT_DIR)/rtl/*.v))
 export SDC_FILE               = $(TL_PROJECT_DIR)/constraints/func.sdc
 
 # DONT_USE_CELLS goes on make's command line, because the platform's config.mk
-# sets it after this file. It bars the weak xp cells but for the HB delay
-# cells, which pad hold in a quarter of the area of buffers, the scan flops
-# with an inverted clock, the clock gates (only instantiated ones stay) and
-# DFFHQx4, which has no scan twin. SDFH stays usable so that scan flops can
-# be sized.
+# sets it after this file. It bars the weak xp cells, the scan flops with an
+# inverted clock, the clock gates (only instantiated ones stay) and DFFHQx4,
+# which has no scan twin. The HB delay cells, which pad hold in a quarter of
+# the area of buffers, are freed for the hold repair in post_cts.tcl alone.
+# SDFH stays usable so that scan flops can be sized.
 
 # ----------------------------------------------------------------------------
 # Libraries and corners

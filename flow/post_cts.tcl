@@ -15,7 +15,13 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -verbose
+# The HB delay cells pad hold in a quarter of the area of buffers, but as
+# port, repair or rebuffer cells they are slow and break the slew limit, so
+# they are free only for this step.
+set hold_cells [get_lib_cells */HB*_ASAP7_75t_*]
+unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+set_dont_use $hold_cells
 
 detailed_placement
 check_placement -verbose

@@ -264,12 +264,23 @@ for {set k 0} {$k < $::chain_count} {incr k} {
     set chain [linsert [lreplace $chain $i $i] end $moved]
   }
 
+  # scan_in is unused in the RTL: the chain starts behind a buffer of its own
+  # at the pin, and any buffer left on the port net without loads goes
   set bterm [$block findBTerm "scan_in\[$k\]"]
-  set net [$bterm getNet]
-  if {$net eq "NULL"} {
-    set net [odb::dbNet_create $block "scan_in\[$k\]"]
-    $bterm connect $net
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL"} {
+    set port_net [odb::dbNet_create $block "scan_in\[$k\]"]
+    $bterm connect $port_net
   }
+  foreach iterm [$port_net getITerms] {
+    remove_unloaded [$iterm getInst]
+  }
+  set buffer [odb::dbInst_create $block $::buffer_master "scan_in_buffer_$k"]
+  [$buffer findITerm A] connect $port_net
+  set net [odb::dbNet_create $block "scan_in_$k"]
+  [$buffer findITerm Y] connect $net
+  set pin_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  place_at $buffer [[$block getCoreArea] xMin] [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
 
   set previous ""
   foreach item $chain {
