@@ -110,12 +110,13 @@ ci-floorplan:
 # ============================================================================
 
 # Everything from the sources: the whole sign-off run, one at a time since it
-# needs most of the machine's memory, then the project's own layout checks
-SIGNOFF_JOBS ?= 2
+# needs most of the machine's memory, then the project's own layout checks.
+# The drc windows take most of its time, one core each.
+SIGNOFF_JOBS ?= 10
 signoff: synth layout final-files
 	mkdir -p $(BUILD)/signoff
 	status=0; \
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/$(TOP) \
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(TOP) \
 	    > $(BUILD)/signoff/$(TOP).log 2>&1 || status=1; \
 	tail -3 $(BUILD)/signoff/$(TOP).log; \
 	$(MAKE) -j 6 layout-report || status=1; \

@@ -72,7 +72,8 @@ from   = ["g_link[*].u_link_rx.fc_ack", "g_link[*].u_link_rx.fc_req", "g_link[*]
           "g_link[*].u_link_tx.adv_req", "g_link[*].u_link_tx.rd_ack", "g_link[*].u_link_tx.rd_need",
           "g_link[*].u_link_tx.wr_state", "g_link[*].u_link_tx.wr_gray", "g_link[*].u_link_tx.rd_gray",
           "g_link[*].u_link_rx.wr_gray"]
-reason = "handshake levels and Gray pointers, each bit into its own synchronizer"
+gated_by = ["g_link[*].u_link_rx.rd_state", "g_link[*].u_link_tx.rd_state", "g_link[*].u_link_tx.wr_state"]
+reason = "handshake levels and Gray pointers, each bit into its own synchronizer; the reading side's stop state clears its pointer synchronizers while the FIFO is held in reset"
 
 [[crossing]]
 scheme = "reset"
