@@ -111,6 +111,20 @@ foreach sink $sinks {
   }
 }
 
+# Each tree starts at its root multiplexer's output; the trunk from the
+# clock pin to it comes before
+proc root_arrival {tree} {
+  set pin [get_pins -quiet u_clk_rst.u_${tree}_clk_mux.u_mux/Y]
+  if {$pin eq ""} {
+    return ""
+  }
+  set late [get_property $pin arrival_max_rise]
+  if {![string is double -strict $late] || abs($late) > 1e9} {
+    return ""
+  }
+  return [format %.1f $late]
+}
+
 foreach tree [lsort [array names late_of]] {
   set late  $late_of($tree)
   set early $early_of($tree)
@@ -120,7 +134,8 @@ foreach tree [lsort [array names late_of]] {
   row tree $tree [llength $late] \
     [format %.1f $max_late] [format %.1f $min_late] \
     [format %.1f [expr {$max_late - $min_late}]] \
-    [format %.1f [tcl::mathfunc::min {*}$early]] $macro_late
+    [format %.1f [tcl::mathfunc::min {*}$early]] $macro_late \
+    [root_arrival [string map {_clk {}} $tree]]
 }
 
 # ============================================================================

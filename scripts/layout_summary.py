@@ -38,7 +38,10 @@ def read_session(path):
             if key == "tree":
                 name, sinks, late_max, late_min, spread, early_min = fields[1:7]
                 macro = fields[7] if len(fields) > 7 and fields[7] else None
+                if len(fields) < 9 or not fields[8]:
+                    raise ValueError("no root arrival")
                 trees[name] = {
+                    "root": float(fields[8]),
                     "sinks": int(sinks),
                     "insertion": float(late_max),
                     "first": float(late_min),
@@ -89,19 +92,21 @@ def main():
 
     print("1 Clock trees")
     print()
-    print(f"Insertion delay and skew over every sink, macro clock pins included, in ps "
-          f"(targets {INSERTION_PS:.0f} and {SKEW_PS:.0f}).")
+    print(f"Latest arrival over every sink, macro clock pins included, from the clock pin "
+          f"(port) and from the tree's root multiplexer (insertion), with derates, in ps. "
+          f"The insertion and the skew are held to {INSERTION_PS:.0f} and {SKEW_PS:.0f}.")
     print()
-    print(f"{'mode':6} {'corner':6} {'tree':9} {'sinks':>6} {'insertion':>10} {'first':>7} "
-          f"{'skew':>6} {'macro':>7}")
+    print(f"{'mode':6} {'corner':6} {'tree':9} {'sinks':>6} {'port':>7} {'root':>6} {'insertion':>10} "
+          f"{'first':>7} {'skew':>6} {'macro':>7}")
     for (mode, corner), (rows, trees, unclocked, hold, vts) in sessions.items():
         for name in TREES:
             tree = trees[name]
             macro = f"{tree['macro']:7.1f}" if tree["macro"] is not None else "      -"
-            print(f"{mode:6} {CORNERS[corner]:6} {name:9} {tree['sinks']:6d} "
-                  f"{tree['insertion']:10.1f} {tree['first']:7.1f} {tree['skew']:6.1f} {macro}")
-            if tree["insertion"] > INSERTION_PS:
-                misses.append(f"insertion {name} {mode} {CORNERS[corner]} {tree['insertion']:.1f} ps")
+            insertion = tree["insertion"] - tree["root"]
+            print(f"{mode:6} {CORNERS[corner]:6} {name:9} {tree['sinks']:6d} {tree['insertion']:7.1f} "
+                  f"{tree['root']:6.1f} {insertion:10.1f} {tree['first']:7.1f} {tree['skew']:6.1f} {macro}")
+            if insertion > INSERTION_PS:
+                misses.append(f"insertion {name} {mode} {CORNERS[corner]} {insertion:.1f} ps")
             if tree["skew"] > SKEW_PS:
                 misses.append(f"skew {name} {mode} {CORNERS[corner]} {tree['skew']:.1f} ps")
         if unclocked:
