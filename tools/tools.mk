@@ -11,6 +11,8 @@ LAYPNR    ?= /usr/local/bin/laypnr
 POPPY     ?= poppy
 EQCHECK   ?= eqcheck
 THREADS   ?= 4
+# Layout results repeat exactly only at one thread count
+PNR_THREADS ?= 8
 BUILD     ?= build
 
 TOP        = tl_tile
@@ -67,7 +69,7 @@ PNR_CMD       = $(MAKE) -f $(FLOW_HOME)/Makefile \
                 WORK_HOME=$(abspath $(PNR_DIR)) \
                 OPENROAD_EXE=$(LAYPNR) \
                 SYNTH_NETLIST_FILES=$(abspath $(SYNTH_NETLIST)) \
-                NUM_CORES=$(THREADS) \
+                NUM_CORES=$(PNR_THREADS) \
                 DONT_USE_CELLS='$(PNR_DONT_USE)'
 
 PNR_NETLIST   = $(PNR_RESULTS)/1_2_yosys.v
