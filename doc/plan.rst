@@ -722,7 +722,11 @@ Each tree is built from its root multiplexer with a skew target of 80 ps and
 an insertion target of 350 ps, counted over every sink including the macro
 clock pins. The tree builder holds skew to 30 ps, with room for routing, and
 uses SLVT buffers of sizes 4 to 16, which at placement gave about 370 ps of
-insertion against 450 ps with LVT buffers.
+insertion against 450 ps with LVT buffers. The core_clk pin is on the north
+edge and the multiplexers stand near the middle of their sinks, so the trunk
+from each clock pin to its multiplexer comes ahead of the tree. It takes
+about 105 ps at SS, and the layout report gives the arrival from the pin
+beside the insertion from the multiplexer.
 
 The macros' timing views are typical only, so their 50 ps input hold applies
 at FF too, where the clock-to-output of a register beside the pin is only 45
@@ -755,16 +759,21 @@ M1, M2      rails along the cell rows       0.018 um  0.54 um
 M5          straps                          0.12 um   5.4 um
 M6          straps                          0.288 um  5.4 um
 M7          straps between M6 and M8        0.544 um  10.8 um
-M8, M9      mesh                            1.6 um    10.8 um
+M8, M9      mesh                            2.0 um    6.0 um
 ==========  ==============================  ========  ========
 
 M6 and M8 both run east-west, so without M7 between them the grid left VSS
 cut off from the mesh. The M7 straps join them and take part of the M7
 tracks from the signals. The via arrays from M6 to M9 are spread to a
 wider cut pitch, because the standard arrays break the cut spacing of V6 to
-V8. The widths of the M8 and M9 mesh are a first choice, to be set from the
-IR analysis. Each macro gets its own grid, which adds vias from its M4 power
-pins to the M5 straps that pass over it.
+V8. M8 and M9 have a sheet resistance of about 0.4 ohm, so the mesh sets
+most of the drop: with 1.6 um straps at 10.8 um the first routed tile
+dropped 4.44%. The straps are now as wide as the LEF allows (2.0 um), 1.0 um
+apart as its spacing table asks over the die's length, at 6.0 um. Each
+macro gets its own grid, which adds vias from its M4 power pins to the M5
+straps that pass over it. A header store is only 8.4 um wide, so the core's
+M5 straps cross it once or twice a net; its grid adds three M5 straps of
+each net at 2.7 um, clear of the pin edges, joined to M4 and M6.
 
 Static IR drop is analysed with 6 mW for each fakeram7_256x256 and 2 mW for
 each fakeregfile_128x64 at 800 MHz, 80 mW for the 20 macros. The

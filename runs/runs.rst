@@ -29,7 +29,15 @@ Run   Stage reached      W      Cells        core_clk WNS    link_clk   TNS (ps)
                                              off, both)     func                    func  die >100%
 8     routed             8      158,208      +77.5 (flow    met        0           met,  0.4% of    41,317
                                              extraction)                            func  die >100%
+9     routed             8      158,208      not kept       not kept   0           func  not kept   41,065
+                                                                                    only
+10    routed, sign-off   8      158,208      +48.7 (sign-   met        0           met,  33 tracks  41,061
+                                             off, both)                             both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
+
+Detailed routing ended with no violation in runs 7 to 10. In run 10's
+sign-off run, drc found no marker beyond the rules that stock blocks break,
+in 267 of the die's 1,333 windows.
 
 The records of the runs that decided something are listed below.
 
@@ -40,6 +48,7 @@ Runs   Record                               Decision
 2, 4   First placement                      floorplan kept, link transmit read path
 5, 6   Placement timing closed              credit flag update, link read stage
 7, 8   First routed tile and sign-off run   SLVT tree, macro pins balanced, store shift
+9, 10  Supply mesh and shift hold           2 um mesh at 6 um, scan and reset hold in the flow
 =====  ===================================  ==========================================
 
 Run 6 is the placement of the continuous integration at commit a5a9737,
