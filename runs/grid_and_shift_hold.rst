@@ -113,8 +113,8 @@ following section.
 
 The whole sign-off run on run 10 was started alone on the machine with ten
 jobs and three times the usual time-outs. The checks that had reported when
-these results were recorded, after 2 hours 40 minutes, are listed in the
-following table. It read the pending list as it stood for run 7, so each
+these results were first recorded, after 2 hours 40 minutes, are listed in
+the following table; the rest are given below it. It read the pending list as it stood for run 7, so each
 check that now passes also fails one item, pending/*, for the row that no
 longer covers a miss. That item is left out of the table.
 
@@ -148,9 +148,12 @@ corners      pass     \-
 
 Setup slack is +48.7 ps at SS, +163.8 ps at TT and +218.1 ps at FF in func,
 and over 4.4 ns in shift. Hold slack is +10.8, +8.8 and +2.4 ps at SS, TT
-and FF in both modes. Routing, clocks, sdc, constrained, exceptions and
-goals had not reported: the run was then timing each of the 2,073 ports in
-its audit, at about 16 ports a minute.
+and FF in both modes. Routing, clocks, sdc, constrained, exceptions,
+goals and record reported later, after the timing audit of the 2,073 ports
+(about 20 to 45 ports a minute), and all passed but for their pending/*
+items. The run ended after 5 hours 25 minutes with SIGNOFF FAIL: 15 checks
+passed, size was open, and the 13 failures were each only the pending/*
+item of a row written for run 7. Its figures are in runs/signoff.csv.
 
 The worst path of each mode, corner and check in sign-off's reports is
 listed in the following table.
