@@ -13,11 +13,8 @@ fault of the plan as written. One more finding, L1, came from the link unit
 bench after the RTL was written, and three, M1 to M3, from the protocol
 models. Their fixes changed the tl_tile Interface Specification and the tl_tile
 Specification. Where the RTL as built makes a fix differently from the plan
-as reviewed, the fix column gives the design as built. These changes, the
-two ranks with the window's exclusion of the last grant, transmission only
-while the tile's ready is high, ready after a restart once no more credit
-can be granted, and macro clock pins balanced with the registers (R7), have
-not yet had a review of their own.
+as reviewed, the fix column gives the design as built. The changes to the
+architecture had a review of their own, given in section 2.
 
 The checks named below are the testbench runs (+test=workload,
 uplink_to_link, mixed, config, credits, reuse, reset_core, reset_link and
@@ -274,3 +271,83 @@ The findings are listed in the following table.
        queues it, and the drop is not counted.
      - The message model, runs fail_cut_tlp_kept and fail_cut_tlp_queued.
        The ingress unit bench, +test=partner_reset.
+
+2 Review of the Architecture Changes
+====================================
+
+The parts changed since the plan's review were reviewed from the
+requirements, the tl_tile Specification and the tl_tile Interface
+Specification alone, by reading: the scheduler's two ranks with the window's
+exclusion of the last grant, link transmit sessions, ready after a restart,
+tile completions in their own class, and the window's arrival order. The
+review found the two-rank scheme, the TX FIFO space rule and the
+tile-completion class sound in the cases it worked, which were back-to-back
+single-beat grants in one group, alternating groups, a busy multi-beat input,
+and P and CPL mixes to one output. Its findings are listed in the following
+table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A1
+     - linkK_tx_ready is low for one link cycle, the stated minimum, while a
+       9-half MWr is on the transmit pins. The half driven after the edge
+       that samples it low was picked before the fall, the cut takes effect
+       one edge later, and the partner, whose ready is high again, takes a
+       half without sop. The specification also said that such a TLP is
+       finished.
+     - high
+     - The register of linkK_tx_valid takes linkK_tx_ready from its pin
+       through one gate, so the half driven from the edge that samples it
+       low is not valid and the cut TLP is never finished. No new rule binds
+       the partner, and the minimum low stays one link cycle. At synthesis
+       the gate adds 35 ps to a path with 451 ps of slack.
+     - +test=tx_ready_pulse, ready low for 1 and 2 link cycles at each half
+       of a TLP. The link unit bench, test tx_ready_pulse, whose partner now
+       takes a half only at an edge that ends a cycle with its ready high.
+       The RTL before the fix fails it, and test partner, at every clock
+       phase.
+   * - A2
+     - Arrival numbers of the queue heads are compared modulo 256. A TLP
+       held back by its window cap, a tile completion or a non-posted
+       request, then compares as younger once 128 or more later TLPs have
+       arrived. The window loads younger heads first, two heads 128 apart
+       are both loaded in one cycle, and three heads can compare in a
+       circle so that the input stops loading. The scheduler unit bench
+       failed at seed 11 (W = 8, a tile completion of input 0 held while 145
+       later TLPs arrived) and seed 14 (W = 16, input 3, 159 later TLPs).
+     - high
+     - A queued posted request or completion never reaches age 128, since
+       no later TLP is loaded before it and at most 127 TLPs are queued.
+       class_queue keeps the classes of the last 127 arrivals and counts
+       the queued NP and TCPL TLPs of age 128 or more. Such a head carries
+       the arrival counter less 128, which is older than every other head,
+       and two such heads go NP first (tl_tile Specification, section
+       6.3). Entry ages stay the load order.
+     - +test=arrival_wrap, which fails on the RTL before the fix. The
+       scheduler unit bench at seeds 11 and 14, now with class_queue in the
+       loop, and its test arrival_age, which fails on the RTL before the
+       fix at every seed. The message model, run fail_arrival_mod.
+   * - A3
+     - Link2's partner holds its ready low. Eight MWr for link2 fill the
+       uplink's window and are never granted, so every uplink TLP to the
+       other links and every tile completion stops. A CfgWr0 that clears
+       link_en[2] gets no completion, and the held entries stay.
+     - high
+     - A link is down while link_en is clear, or once its transmit session
+       has not run for 4,096 core cycles. sched then grants the TLPs held for
+       it without its credit or FIFO space, as one header read that the
+       crossbar does not pass, and counts a drop. A non-posted request goes
+       to its own input port on the diagonal, and buf_ctrl turns its header
+       into the UR completion. The first such grant comes 2 edges after the
+       link goes down (tl_tile Specification, section 5.5).
+     - +test=link_down, with the partner gone and with link_en cleared,
+       which fails on the RTL before the fix. The down-link unit bench, with
+       two links down at once, which fails on a scheduler without the hold
+       flag or without the crossbar mask.

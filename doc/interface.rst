@@ -167,6 +167,11 @@ Test, shift       scan_clk    4.0 ns       4.0 ns        5.7 ns
 The resets, scan_mode and tile_id have no clock. They are held to a maximum
 delay of 1.0 ns to their first register.
 
+Each port input and output is taken straight to or from its register, with
+one exception. linkK_tx_ready goes to its own port register and also, through
+one gate, to the register of linkK_tx_valid (section 5.1). Both paths lie
+within the 520 ps of the table.
+
 Link ports are on the south edge, link0 at the west end and link3 at the east
 end. The uplink is on the north edge. Test, static and reset pins are on the
 west edge.
@@ -422,11 +427,14 @@ In the tile's transmit direction the following rules hold.
   domain. The partner repeats its limits (section 5.3), so the tile learns them
   after a restart.
 * A TLP that is on the pins when a core reset asserts is finished whole. A TLP
-  that is on the pins when P falls is cut from the edge after the tile samples
-  P low, because the partner ignores the pins while P is low and a finished
-  tail would reach it as a fragment after a low of one cycle. A link reset cuts
-  a TLP on the pins at the next link_clk edge. The first half that the tile sends
-  after any of these is a sop half, so the partner never receives a fragment.
+  that is on the pins when P falls is cut, and is never finished. The half
+  driven from the link_clk edge at which the tile samples P low already has
+  linkK_tx_valid low, and so has every later half of that TLP. The partner
+  takes a half at an edge at which linkK_tx_valid and its own P are both
+  high, so it never takes a fragment, whatever the length of the low from one
+  link cycle on and whichever half of the TLP it meets. A link reset cuts a
+  TLP on the pins at the next link_clk edge. The first half that the tile
+  sends with linkK_tx_valid high after any of these is a sop half.
 
 5.2 Uplink session
 ------------------
@@ -528,6 +536,57 @@ A TLP is forwarded with its header and payload unchanged. A configuration type
 executed by the tile and a request ended with UR each produce one completion
 (section 7). A posted TLP that the tile drops produces nothing.
 
+6.3 Links that are down
+-----------------------
+
+Link K is down while link_en[K] is 0, from the core_clk edge at which a write
+clears it. It is also down when its transmit session has ended, as when the
+partner holds P low or has gone, and has not started again for 4,096 core_clk
+cycles (5.12 us). The tile counts these cycles from the 4th core_clk edge
+after R falls, or the 5th when R falls within the setup window of an edge,
+so link K goes down at the 4,100th or 4,101st core_clk edge after R falls.
+Link K is up again once link_en[K] is 1 and its transmit session runs. TLPs
+granted to it are then sent from the 2nd core_clk edge after the write that
+sets link_en[K], or from the 3rd core_clk edge after the transmit session has
+started again in the core (section 5.1), whichever is later.
+
+While link K is down, the tile ends every TLP that it holds for link K, in a
+queue or in the ordering window, and every TLP that routing sends to link K
+afterwards. Routing itself does not change (section 6.1), so with link_en[K]
+set a TLP from another link that matches link K is ended, not sent to the
+uplink. The outcome is given in the following table.
+
+======================================  ================================  ==========================
+TLP for link K                          Outcome                           Counted in
+======================================  ================================  ==========================
+Posted request                          dropped                           DROP_COUNT of its input
+Completion, also one made by the tile   dropped                           DROP_COUNT of its input
+Non-posted request                      ended with UR (section 7), the    UR_COUNT of its input
+                                        completion leaving its own port
+======================================  ================================  ==========================
+
+The tile ends the first held TLP with a grant at the 2nd core_clk edge after
+link K goes down. When a CfgWr0 clears link_en[K], that is the 3rd core_clk
+edge after the tile samples the CfgWr0 on up_rx, because the write takes
+effect at the 1st. Output K then ends up to one TLP in each core cycle, and
+each ended TLP takes one cycle of its input. It needs neither credit nor
+transmit FIFO space of link K and uses none, so link K's flow control is
+unchanged when the link comes back. Ended TLPs are otherwise scheduled as
+every other TLP, in the order of section 9. TLPs in the queues follow as they
+reach the window.
+
+A non-posted request is answered in the turn of its link, which comes every
+4th core cycle. Its UR completion needs a CPL header credit of its own port,
+as every completion made by the tile does, and reaches the egress register 5
+core cycles after its grant (section 10). When its own port is a link that
+is down as well, the completion is dropped and counted in DROP_COUNT of the
+same input. A counter counts an ended TLP at the core_clk edge after its
+grant.
+
+A TLP granted to link K before link K goes down follows the session rules of
+section 5.1. The other links, the uplink and the registers keep working, and
+a CfgWr0 that clears link_en[K] gets its completion.
+
 7 Requests the Tile Ends
 ========================
 
@@ -593,7 +652,8 @@ Address         Name                  Access          Reset  Fields
 ==============  ====================  ==============  =====  ============================================
 0x000           TILE_INFO             RO              \-     [2:0] tile_id, [15:8] window depth W,
                                                              [23:16] slots per input less one (127)
-0x004           CONTROL               RW              0      [3:0] link_en, bit K enables routing to link K
+0x004           CONTROL               RW              0      [3:0] link_en, bit K enables routing to link K,
+                                                             link K is down while it is 0 (section 6.3)
 0x100 + 0x20K   LINKK_MEM_BASE_LO     RW              0      [31:20] base[31:20]
 0x104 + 0x20K   LINKK_MEM_BASE_HI     RW              0      [31:0] base[63:32]
 0x108 + 0x20K   LINKK_MEM_LIMIT_LO    RW              0      [31:20] limit[31:20]
@@ -608,7 +668,8 @@ Address         Name                  Access          Reset  Fields
 The link windows have 1 MB granularity, so base and limit are 44-bit values
 in bits [63:20]. The counters saturate at 0xFFFF. Any CfgWr0 to a counter
 clears it, whatever its byte enables and data. A TLP cut by a reset or by R
-falling is not counted. TILE_INFO reads W = 8, the depth chosen after the
+falling is not counted. The counters also count the TLPs ended for a link
+that is down (section 6.3), so a counter can count two TLPs in one cycle. TILE_INFO reads W = 8, the depth chosen after the
 first synthesis.
 
 8.3 Effect of a write
@@ -635,11 +696,17 @@ Between one input and one output the tile keeps the following order:
   order among themselves
 * neither a non-posted request nor a completion passes an older posted TLP
 
+These orders hold whatever the number of TLPs that arrive at the input
+between the two, also when one of them waits for credit while hundreds of
+later TLPs of the input pass it to other outputs.
+
 Every other order is free. A posted TLP may pass non-posted requests and
 completions, a completion may pass non-posted requests, and non-posted
 requests may pass one another. TLPs from different inputs, or to different
 outputs, have no order between them. A completion made by the tile has no
-order against TLPs from other inputs to the same output.
+order against TLPs from other inputs to the same output. The UR completion
+of a request held for a link that is down (section 6.3) has no order against
+the other completions made by the tile for its input.
 
 The ordering window holds the W = 8 oldest TLPs of an input that it has
 loaded, in age order. Non-posted requests take at most W - 4 = 4 of its
@@ -715,7 +782,8 @@ the registers keep their values, and the uplink is not affected. At the ports:
   edge after link_rst_n falls, which cuts a TLP on a link's transmit pins
 * a TLP partly received on a link is discarded without a count
 * complete TLPs already in an input buffer stay and are forwarded once their
-  outputs have credit
+  outputs have credit, unless the reset keeps a link's session from starting
+  for long enough to take the link down (section 6.3)
 * TLPs scheduled for a link and not yet started on its pins are discarded
 * after the reset each link restarts its session as in section 5.1
 
@@ -731,7 +799,8 @@ TLP on any pin is cut, and every port restarts.
 P falling on link K acts as a restart of link K alone. R falls as section 5.1
 gives, the tile's receive and transmit sessions of link K restart, TLPs
 scheduled for link K are flushed, and complete TLPs received from link K stay
-in the tile. The other ports are not affected.
+in the tile. The other ports are not affected. When the transmit session does
+not start again within 4,096 core_clk cycles, link K goes down (section 6.3).
 
 11.5 Reset timing at the ports
 ------------------------------
@@ -741,7 +810,10 @@ rising edge of its clock after the reset pin falls, and a transfer sampled at
 that edge is not taken. The reset leaves through a two-flop synchronizer, so a
 port input is taken from the third rising edge of its clock at which the reset
 pin is high, or the fourth when the pin rises within the setup window of an
-edge. In scan mode the synchronizers are bypassed.
+edge. In scan mode the synchronizers are bypassed. For the same reason the
+first up_tx_cr beat after a core reset is driven at the fourth core_clk edge
+at which core_rst_n is high or later, and in scan mode at the second or
+later.
 
 No port takes a transfer while the logic behind it is in reset. The first
 transfers that the tile takes after a reset are linkK_rx_fc updates, subject
@@ -834,9 +906,23 @@ address or resource, or states that the order is free.
      - Received beats are discarded. A TLP on up_tx is cut at the first edge
        together with up_rx_ready, and the fabric discards it.
    * - P falls while a TLP is on a link's transmit pins
-     - The TLP is cut from the edge after P is sampled low. The first half
+     - The TLP is cut. From the edge at which P is sampled low,
+       linkK_tx_valid is low for the rest of it (section 5.1). The first half
        that the tile sends after R rises again is a sop half of the new
        session.
+   * - link_en[K] is cleared while TLPs for link K are held in the tile
+     - They are ended as section 6.3 gives, and the CfgWr0 gets its
+       completion.
+   * - Link K goes down while a TLP granted to it is on its way to the
+       transmit FIFO
+     - The TLP follows the session rules of section 5.1. Only TLPs granted
+       from the 2nd edge after link K goes down are ended.
+   * - Link K comes back up while TLPs for it are being ended
+     - A TLP granted before the edge at which link K is up again is ended,
+       and every later one is sent within link K's credits.
+   * - The parser and a down link each end a TLP of one input in the same
+       cycle
+     - Both are counted.
    * - A slot is freed on an input in the same cycle as a TLP arrives there
      - Both take effect. At most one new credit is granted per cycle and
        input.

@@ -39,11 +39,13 @@ slot_alloc        5       core_clk             Free bitmap of 128 slots, class m
 class_queue       5       core_clk             P, NP, CPL and tile-completion (TCPL) queues as linked
                                                lists over the slots
 buf_ctrl          5       core_clk             Data and header macro sequencing, write staging, read hold
-                                               registers
+                                               registers, UR completion header for a request held for a
+                                               down link
 order_window      5       core_clk             Window of the W oldest headers, age matrix, ordering rules,
                                                candidate and rank bits of each entry (stage S1)
 sched             1       core_clk             Output credit counters and flags, link TX FIFO space, 5x5
-                                               wavefront arbiter, busy tracking, grants (stage S2)
+                                               wavefront arbiter, busy tracking, grants (stage S2), link
+                                               down state
 xbar              1       core_clk             5x5 crossbar of 256-bit data and 128-bit header, selects
                                                registered and replicated for each 64-bit slice
 link_tx           4       core_clk, link_clk   Egress repacking into halves, 16-entry asynchronous FIFO,
@@ -92,9 +94,10 @@ macro models are estimates.
 
 The parser realigns the payload of a link TLP to bit 0 of the 256-bit beats,
 stores the header as 128 bits, and writes the slot through buf_ctrl. The slot
-enters its class queue, and the window loads queue heads in age order. Once
-granted, buf_ctrl reads the slot, the crossbar moves it, and link_tx repacks
-it behind its header into halves, or up_egress drives it on the uplink.
+enters its class queue, and the window loads queue heads in arrival order
+(section 6.3). Once granted, buf_ctrl reads the slot, the crossbar moves it,
+and link_tx repacks it behind its header into halves, or up_egress drives it
+on the uplink.
 
 The stages after a grant are fixed, as listed in the following table. The
 read hold register absorbs whether the read falls on the first or the second
@@ -160,7 +163,8 @@ passes every mask.
 
 In stage S2, sched drops every entry whose header or data credit flag of (o,
 c) is clear, busy inputs and outputs, and link outputs whose transmit session
-is not running or whose TX FIFO lacks space. For each input and output, the
+is not running or whose TX FIFO lacks space. A link that is down is the
+exception of section 5.5. For each input and output, the
 class is chosen by a rotating pointer of the input, which moves past the
 class last granted, and the entry by its rank. A 5x5 wavefront arbiter with a
 rotating priority diagonal then registers the grants. The crossbar holds each
@@ -224,28 +228,37 @@ pipeline model of the scheduler pipeline cycle by cycle.
 
 The ordering and credit rules were checked by two Murphi models before the
 window and scheduler RTL was written, at the smallest sizes at which requests
-collide. ``make model`` runs them with rumur, outside CI. The message model
-covers one input with its partner, the slot allocator, the class queues and
-the window with its caps, and a restart of flow control with slots still
-occupied. The pipeline model covers stages S1 and S2 cycle by cycle. Each
-check below passed, and each has a failure run of a known-bad variant that
-fails with a named error. The states and times were measured with 4 threads.
+collide, and the models were later brought to the scheduler as built.
+``make model`` runs them with rumur, outside CI. The message model covers one
+input with its partner, the slot allocator, the class queues and the window
+with its caps, and a restart of flow control with slots still occupied. Its
+run arrival_numbers adds the arrival numbers of section 6.3, modulo twice the
+slot count, with the shift register, the old counts and the window loading
+before the next TLP arrives. The pipeline model covers stages S1 and S2 cycle
+by cycle as the RTL has them: a candidate bit and a rank bit for each entry,
+S1 without the entry granted on the last edge, rank 1 as the head of the
+group granted on the last edge, the checks on the head alone, and an entry
+cleared one edge after its grant and loaded younger than every entry present.
+Each check below passed, and each has a failure run of a known-bad variant
+that fails with a named error. The figures are those of ``make model`` with
+4 threads, listed in the following table.
 
 ==============================================  ==========  ========
 Run                                             States      Time (s)
 ==============================================  ==========  ========
-messages, restart with 4 slots, credits free    240,928     8
+messages, restart with 4 slots, credits free    240,928     7
 messages, restart, NP and TCPL credit held      213,016     7
-messages, window with 6 slots, credits free     1,346,760   77
-messages, window, NP and TCPL credit held       939,256     49
-pipeline, one input, W = 3                      368,842     23
-pipeline, one input, W = 4                      560,400     32
-pipeline, two inputs                            639,136     66
-pipeline, two outputs                           512,458     48
-pipeline, two inputs and two outputs            94,555      19
+messages, window with 6 slots, credits free     1,346,760   61
+messages, window, NP and TCPL credit held       939,256     39
+messages, arrival numbers, 4 slots, W = 2       2,718,984   107
+pipeline, one input, W = 3                      260,084     8
+pipeline, one input, W = 4                      377,626     13
+pipeline, two inputs                            544,492     35
+pipeline, two outputs                           430,904     24
+pipeline, two inputs and two outputs            86,643      11
 ==============================================  ==========  ========
 
-The models found three rules that the specification now states. Ready rises
+The models found four rules that the specification now states. Ready rises
 after a restart once the credit rule can grant nothing more in any class,
 rather than once every class holds 32 credits. With the uplink withholding NP
 credit, an input full of 64 reads would otherwise never raise ready again
@@ -254,26 +267,80 @@ credit, space and macro checks applied to it alone (section 5.1), because
 taking the oldest rank that passes every mask let a younger write pass an
 older one (run fail_rank_skip). A TLP cut by a restart frees its slot at the
 restart and is never queued, or its slot leaks or it leaves with an older
-payload (runs fail_cut_tlp_kept and fail_cut_tlp_queued).
+payload (runs fail_cut_tlp_kept and fail_cut_tlp_queued). With the queue
+heads compared by their numbers alone, a tile completion held by its cap
+while twice the slot count of later TLPs arrived loaded together with a
+younger head (run fail_arrival_mod), which section 6.3 prevents.
 
 The models confirm that a restart grants only free slots, the NP reservation
 of W - 4 and the class minimum (R1), the cap on tile completions, the debit
 of the counters with the grant (R12), and that a completion waits for an
-older posted request that is granted but not yet cleared. With every credit
-returned, an input with waiting work is granted within 2 edges. A completion
-or non-posted request behind a granted posted request to the same output,
-with nothing else waiting, leaves that output idle for exactly 2 edges.
+older posted request that is granted but not yet cleared. The failure runs
+of the two ranks show that S2 must take rank 1 in the group granted on the
+last edge, S1 must leave out that grant, and the window must clear an entry
+one edge after its grant. With every credit returned, an input with waiting
+work is granted within 2 edges. A completion or non-posted request behind a
+granted posted request to the same output, with nothing else waiting, leaves
+that output idle for exactly 1 edge. With the arrival numbers, a queued
+posted request or completion never reaches the old age, and the window loads
+the oldest head that its caps allow, or the NP head where the NP and TCPL
+heads are both old.
 
 The models leave out the following. The message model has one forwarded
 output, no modulo arithmetic of cumulative limits, no data credits, no
-transmit-side restart and no core reset. The pipeline model has classes P and
-CPL only, at most two inputs and two outputs, no TX FIFO space and no window
-loading. It models the plan's first scheme of three candidates with a mask of
-the last two grants, not the two ranks with the window's exclusion of the
-last grant that the RTL uses, so the RTL scheme rests on the scheduler unit
-bench alone. Each counterexample is kept as a case in tests/cases; the
-top-level testbench has no reader for them, and each one still has to be
-coded as a test.
+transmit-side restart and no core reset, and its run with arrival numbers
+has no restart and a window of 2 entries, since with 4 entries it ran past
+five minutes. The pipeline model has classes P and CPL only, at most two
+inputs and two outputs, no TX FIFO space, no links that are down (section
+5.5), and no queues, so its window loads any TLP kind on any edge. Each
+counterexample is kept as a case in tests/cases; the top-level testbench has
+no reader for them, and each one still has to be coded as a test.
+
+5.5 Links that are down
+-----------------------
+
+A link whose partner has gone would otherwise hold the TLPs for it in every
+window until the windows fill, and stop the other outputs and the tile's
+own completions with them. sched therefore keeps a down flag for each link,
+registered from link_en[K] and from a count of the core cycles in which the
+link's transmit session does not run (tx_ok low). The count saturates at
+4,096 and restarts when the session runs again. The rules at the ports are
+given in the tl_tile Interface Specification, section 6.3.
+
+sched marks each window entry for a down link with one of three flags,
+registered from the entry's output and class and from the next value of the
+down flags. They are therefore registered together with the window's
+candidate bits and describe the same entry. The end flag marks a P, CPL or
+TCPL entry, the answer flag an NP entry for the down link of the turn, and
+the hold flag an NP entry for any other down link. The turn moves to the next
+link in every cycle.
+
+A down output is open in S2 without the session, credit and FIFO space
+checks. An ended entry passes the credit checks and is granted as one header
+read, so the output and the input are busy for one cycle. Its crossbar
+select is not passed on, the link's credit counters and FIFO space are not
+debited, and sched reports a drop for the input to tile_regs. An answered
+entry is requested on the diagonal with the CPL header credit of its own
+input port, and is granted as one header read to that port, with no data
+credit. buf_ctrl turns the request's header into its UR completion as it
+reads it, with the fields that the parser gives a completion it makes, and
+sched reports the UR. A held entry fails the header check. The class of a
+grant on the diagonal is always CPL for the credit counters.
+
+The window ranks an answered entry in its own group (K, NP), while sched
+records its grant on the diagonal. The turn moves on in every cycle, so an
+answered group is never granted on two edges in a row, and the rank choice
+of section 5.1 needs no change. Since only the entries of one down link are
+answered in a cycle, each input has at most one answered head on its
+diagonal.
+
+The new flags are registers that enter S2 beside the credit flags, and the
+new grant outputs are registers after the arbiter, shallower than the grant
+registers. At synthesis with the slow libraries, before placement and with
+no wire load, the worst path into a sched register arrived at 1,007.6 ps
+before the change and at 991.4 ps after it, both the S2 path from a window
+entry to the grant registers. Every new register had 297 ps or more of
+slack. The tile grew by 1,486 cells (0.9%), 217 of them flip-flops.
 
 6 Sizes and Margins
 ===================
@@ -324,6 +391,44 @@ requests fill it. Two tile completions keep the diagonal path busy with one
 in flight and one waiting. An entry's age is its load order, which orders a
 held-back non-posted request only more strictly than its arrival would.
 
+The window loads at most one queue head a cycle into its lowest free entry,
+the oldest head that the caps allow, and the new entry is younger than every
+entry present. class_queue gives each TLP an 8-bit arrival number from a
+counter of the input's enqueued TLPs, and a TLP's age is the counter less
+its number. A head is taken as older than another when the other's number is
+1 to 127 ahead of its own modulo 256, which is exact while their ages differ
+by less than 128.
+
+A queued posted request or completion always stays below age 128. Neither
+class has a cap, so its queue head is eligible at every load, and a TLP that
+arrived after it is never loaded before it. Every later TLP is therefore
+still queued. At most 127 TLPs are queued, since every queued TLP and every
+window entry holds a slot, and the window is empty only while at most one
+TLP is queued.
+
+A non-posted request or tile completion that waits behind its cap can reach
+any age while later TLPs pass it, and modulo 256 it would then compare as
+young. This loaded younger heads first, loaded two heads 128 apart in one
+cycle, and could make three heads compare in a circle so that the window
+stopped loading (review finding A2). class_queue therefore keeps the classes
+of its last 127 arrivals in a shift register, which shows when an NP or TCPL
+TLP turns 128, and for each of the two classes a signed count of its queued
+TLPs of age 128 or more, less those popped. While that count is above zero
+the class head is that old, and it carries the counter less 128 as its
+number. This compares older than every head below age 128, which is right
+for any gap, because such a head has arrived before all of them. When the
+NP and TCPL heads both carry it, the NP head is loaded first. The two never
+share an output, so no ordering rule depends on their order. The choice is
+therefore the arrival order, or that exception, for any number of TLPs
+between two heads.
+
+The new numbers are formed at the input of the head registers, and the
+window compares them as before, with one equality term for the NP and TCPL
+pair, so S1 is not longer. In a synthesis of the window alone at W = 8 and
+SS the worst S1 slack was +598.6 ps before the change and +619.5 ps after.
+The shift register and the counts add 271 flip-flops and about 630 cells to
+each class_queue, about 3,200 cells in the tile.
+
 6.4 Credits
 -----------
 
@@ -356,7 +461,10 @@ Link K      1000 ps  450 ps          30 ps        520 ps
 
 The budget inside covers setup time, on-chip variation and the offset of the
 port register from the mean clock arrival. Every port input and output is
-therefore registered next to its pin, with no logic between.
+therefore registered next to its pin, with no logic between, except one gate
+from linkK_tx_ready to the register of linkK_tx_valid (section 9.4). At
+synthesis that path arrived at 489 ps, 35 ps after the pin, against 940 ps
+required, with no wire load.
 
 6.6 Hold budget
 ---------------
@@ -592,13 +700,21 @@ A link session covers both directions of link K. R below is linkK_rx_ready,
 the port register in link_rx, and P is linkK_tx_ready, registered in link_tx.
 R is low while P is low or a reset is active. It rises only after P is high,
 the receive FIFO of the link runs again, and every class has been sent an
-update since P rose. The session ends when R falls. A TLP already on the transmit pins is
-finished, and none starts from the edge at which R falls. R falls one link
-cycle after P is sampled low.
+update since P rose. The session ends when R falls, and no TLP starts from
+the edge at which R falls. R falls one link cycle after P is sampled low. A
+TLP already on the transmit pins is finished when R falls for a core reset,
+and cut when P falls. The register of linkK_tx_valid takes P from its pin as
+well as from the port register, so the half driven from the edge that samples
+P low is not valid, and the cut takes effect at the next edge through the
+port register. The cut TLP is never finished. A low of one link cycle would
+otherwise let the partner, whose P is high again, take the half picked before
+the fall as a fragment.
 
 P falling thus acts as a restart of link K alone. Grants to link K stop, the
 egress path and the TX FIFO of link K are flushed, R falls and the receive
-session restarts.
+session restarts. When the transmit session does not start again within
+4,096 core cycles, link K is down and the TLPs held for it are ended
+(section 5.5).
 
 The tile transmits only while its own R is high, so every transmit session
 ends with R falling, on which the partner restarts its limits. The tile's
@@ -647,9 +763,9 @@ its pins, up to 9 link cycles, and the drain after sending stops, which
 link_tx counts itself as 16 core cycles. The drain is one edge for the
 scheduler to see the stop, a grant that may still come at that edge, five
 edges to its first FIFO entry and four more entries, 10 cycles, with 6
-cycles of margin. A fall of linkK_tx_ready is taken by its port register and
-kept in the link domain by R, which stays low until the restart is complete,
-so one link cycle low is enough.
+cycles of margin. A fall of linkK_tx_ready gates the valid register at once,
+is taken by its port register and is kept in the link domain by R, which
+stays low until the restart is complete, so one link cycle low is enough.
 
 The planned bounds and the figures from the RTL of link_rx and link_tx are
 given in the following table. The testbench applies each reset at the length

@@ -16,6 +16,15 @@
 -- makes the partner of output 0 keep every completion credit after its first.
 -- RESTART = 1 lets the input's ready fall at any time. MUTANT selects a
 -- known-bad variant for the failure runs, and 0 is the design.
+--
+-- The window chooses between queue heads by arrival numbers modulo
+-- 2*SLOTS, as the RTL does modulo 256 with 128 slots. An NP or TCPL TLP that
+-- has seen SLOTS - 1 later arrivals is old: the classes of the last SLOTS - 1
+-- arrivals and a count per class find it, and an old head carries the next
+-- number less SLOTS. Two old heads go NP first. The window loads whenever it
+-- can, before the next TLP arrives, as the RTL loads on every edge. With
+-- KEYS = 0 the window loads the oldest head by arrival order, without
+-- numbers, which keeps the restart runs small.
 
 -- ----------------------------------------------------------------------------
 -- Sizes
@@ -30,6 +39,7 @@ const
   OUTPUTS  : 2;
   HOLD     : 0;
   RESTART  : 1;
+  KEYS     : 0;
   MUTANT   : 0;
 
 -- Failure runs
@@ -41,6 +51,7 @@ const
 --   6  a TLP cut by the restart keeps its slot
 --   7  no class minimum in the credit rule
 --   8  a TLP cut by the restart is queued
+--   9  queue heads compared by their arrival numbers alone
 
 type
   out_t     : 0..OUTPUTS-1;
@@ -51,6 +62,10 @@ type
   index_t   : 0..SLOTS-1;
   entry_t   : 0..W;
   age_t     : 0..W-1;
+  num_t     : 0..2*SLOTS-1;
+  recent_t  : 0..SLOTS-2;
+  old_t     : -(SLOTS-1)..SLOTS-1;
+  kind_t    : enum { OTHER, HELD_NP, HELD_TCPL };
 
   tlp_rec : record
     queue  : queue_t;
@@ -59,6 +74,8 @@ type
     loaded : boolean;
     age    : age_t;
     old    : boolean;
+    num    : num_t;
+    later  : 0..SLOTS;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -81,6 +98,11 @@ var
   credit     : array[out_t] of array[credit_t] of boolean;
   hold_np    : boolean;
   hold_tc    : boolean;
+
+  next_num   : num_t;
+  recent     : array[recent_t] of kind_t;
+  np_old     : old_t;
+  tcpl_old   : old_t;
 
 -- ----------------------------------------------------------------------------
 -- Slot counts
@@ -178,10 +200,48 @@ begin
 end;
 
 procedure Append(r : tlp_rec);
+var crossing : kind_t;
 begin
+  if KEYS = 0 then
+    tlp[held] := r;
+    tlp[held].loaded := false;
+    undefine tlp[held].age;
+    undefine tlp[held].num;
+    undefine tlp[held].later;
+    held := held + 1;
+    return;
+  endif;
+
+  -- the arrival SLOTS - 1 before this one turns old
+  crossing := recent[SLOTS-2];
+  if crossing = HELD_NP then
+    np_old := np_old + 1;
+  elsif crossing = HELD_TCPL then
+    tcpl_old := tcpl_old + 1;
+  endif;
+  for k := SLOTS-2 to 1 by -1 do
+    recent[k] := recent[k-1];
+  end;
+  switch r.queue
+  case NP:   recent[0] := HELD_NP;
+  case TCPL: recent[0] := HELD_TCPL;
+  else       recent[0] := OTHER;
+  endswitch;
+
+  for k : index_t do
+    if k < held then
+      if tlp[k].later < SLOTS then
+        tlp[k].later := tlp[k].later + 1;
+      endif;
+    endif;
+  end;
+
   tlp[held] := r;
   tlp[held].loaded := false;
   undefine tlp[held].age;
+  tlp[held].num := next_num;
+  tlp[held].later := 0;
+  next_num := (next_num + 1) % (2*SLOTS);
   held := held + 1;
 end;
 
@@ -271,6 +331,58 @@ begin
   endswitch;
 end;
 
+-- first queued TLP of a queue, or held when there is none
+function Head(q : queue_t) : count_t;
+begin
+  for k : index_t do
+    if k < held then
+      if !tlp[k].loaded & tlp[k].queue = q then
+        return k;
+      endif;
+    endif;
+  end;
+  return held;
+end;
+
+function Eligible(q : queue_t) : boolean;
+begin
+  return Head(q) < held & Loadable(q);
+end;
+
+function Key(q : queue_t) : num_t;
+begin
+  if MUTANT != 9 & ((q = NP & np_old > 0) | (q = TCPL & tcpl_old > 0)) then
+    return (next_num + SLOTS) % (2*SLOTS);
+  endif;
+  return tlp[Head(q)].num;
+end;
+
+-- r's head is younger than q's, modulo 2*SLOTS
+function Younger(q : queue_t; r : queue_t) : boolean;
+begin
+  if MUTANT != 9 & q = NP & r = TCPL & Key(q) = Key(r) then
+    return true;
+  endif;
+  return (Key(q) + 2*SLOTS - Key(r)) % (2*SLOTS) >= SLOTS;
+end;
+
+function Picked(q : queue_t) : boolean;
+begin
+  return Eligible(q)
+    & forall r : queue_t do r = q | !Eligible(r) | Younger(q, r) end;
+end;
+
+function LoadPossible() : boolean;
+begin
+  return loaded < W & exists q : queue_t do Eligible(q) end;
+end;
+
+-- with the numbers, the window loads before the next TLP arrives
+function ArrivalOk() : boolean;
+begin
+  return KEYS = 0 | !LoadPossible();
+end;
+
 -- oldest entry of its output and queue, and no older posted entry to its output
 function Candidate(k : index_t) : boolean;
 begin
@@ -338,6 +450,13 @@ begin
   end;
   hold_np := HOLD % 2 = 1;
   hold_tc := HOLD / 2 = 1;
+
+  next_num := 0;
+  for k : recent_t do
+    recent[k] := OTHER;
+  end;
+  np_old := 0;
+  tcpl_old := 0;
 end;
 
 -- ----------------------------------------------------------------------------
@@ -346,7 +465,7 @@ end;
 -- Output 0 stands for a TLP that the parser ends.
 ruleset q : queue_t; o : out_t do
   rule "partner sends header"
-    q != TCPL & ready & !sending & known[CreditOf(q)] > 0
+    q != TCPL & ready & !sending & known[CreditOf(q)] > 0 & ArrivalOk()
   ==>
   var
     c : credit_t;
@@ -387,7 +506,7 @@ ruleset q : queue_t; o : out_t do
 end;
 
 rule "partner sends payload"
-  sending
+  sending & ArrivalOk()
 ==>
 begin
   sending := false;
@@ -475,25 +594,53 @@ end;
 -- Window load and grant
 -- ----------------------------------------------------------------------------
 rule "window loads oldest head"
-  loaded < W
-  & exists k : index_t do
-      k < held & !tlp[k].loaded & Loadable(tlp[k].queue)
-    end
+  LoadPossible()
 ==>
 var
-  done : boolean;
+  oldest : count_t;
+  pick   : count_t;
+  aged   : 0..2;
 begin
-  done := false;
-  for k : index_t do
-    if !done & k < held then
-      if !tlp[k].loaded & Loadable(tlp[k].queue) then
-        tlp[k].loaded := true;
-        tlp[k].age := loaded;
-        loaded := loaded + 1;
-        done := true;
+  oldest := held;
+  pick := held;
+  aged := 0;
+  for q : queue_t do
+    if Eligible(q) then
+      if Head(q) < oldest then
+        oldest := Head(q);
+      endif;
+      if KEYS = 1 then
+        if Picked(q) then
+          if pick != held then
+            error "window loads two heads";
+          endif;
+          pick := Head(q);
+        endif;
+        if tlp[Head(q)].later >= SLOTS - 1 then
+          aged := aged + 1;
+        endif;
       endif;
     endif;
   end;
+  if KEYS = 0 then
+    pick := oldest;
+  endif;
+  if pick = held then
+    error "window loads no head";
+  endif;
+  if pick != oldest & !(aged = 2 & tlp[pick].queue = NP) then
+    error "window loads a younger head";
+  endif;
+
+  -- the window age is the load order
+  tlp[pick].loaded := true;
+  tlp[pick].age := loaded;
+  loaded := loaded + 1;
+  if KEYS = 1 & tlp[pick].queue = NP then
+    np_old := np_old - 1;
+  elsif KEYS = 1 & tlp[pick].queue = TCPL then
+    tcpl_old := tcpl_old - 1;
+  endif;
 end;
 
 ruleset k : index_t do
@@ -530,6 +677,13 @@ invariant "partner credits within advertised"
 
 invariant "promised credits within free slots"
   MUTANT = 1 | Promised() <= FreeSlots();
+
+invariant "posted and completion heads stay young"
+  KEYS = 0 | MUTANT = 9
+  | forall k : index_t do
+      k >= held | tlp[k].loaded | tlp[k].queue = NP | tlp[k].queue = TCPL
+      | tlp[k].later < SLOTS - 1
+    end;
 
 invariant "window caps"
   MUTANT = 3 | MUTANT = 4 | (InWindow(NP) <= NP_CAP & InWindow(TCPL) <= TCPL_CAP);

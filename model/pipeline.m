@@ -4,11 +4,14 @@
 
 -- Every rule is one core clock edge. All registers take their next value
 -- from the values before the edge: the window clears the entry granted at the
--- last edge and loads at most one entry, S1 registers the candidates of the
--- window as it was, and S2 registers grants from the S1 candidates, the masks,
--- the busy counters and the credit counters. The rule parameters are the
--- environment of that edge: the TLP kind loaded into each window and the
--- one credit unit, if any, that an output partner returns.
+-- last edge and loads at most one entry, S1 registers a candidate bit and a
+-- rank bit for each entry of the window as it was, without the entry granted
+-- at the last edge, and S2 registers grants from those bits, the masks, the
+-- busy counters and the credit counters. In the group (input, output and
+-- class) granted at the last edge the head is rank 1, in every other rank 0.
+-- The rule parameters are the environment of that edge: the TLP kind loaded
+-- into each window and the one credit unit, if any, that an output partner
+-- returns. A loaded entry is younger than every entry present.
 --
 -- One credit counter of each output and class stands for the header and data
 -- counters: a TLP needs one unit for its header and one for each data beat.
@@ -27,7 +30,7 @@ const
   INPUTS     : 1;
   OUTPUTS    : 1;
   W          : 4;
-  RANKS      : 3;
+  RANKS      : 2;
   CAP        : 3;
   KIND_MASK  : 15;
   KIND_MASK1 : 15;
@@ -42,11 +45,13 @@ const
 --   c = 1 completion,     v = 0 header only, v = 1 one beat
 
 -- Failure runs
---   1  S2 masks only the grant of the last edge
+--   1  S2 takes rank 0 in the group granted at the last edge too
 --   2  S2 takes the oldest rank that passes every mask, credits included
 --   3  the credit counter is debited one edge after the grant
 --   4  the window clears a granted entry two edges after the grant
 --   5  a completion candidate ignores an older posted entry
+--   6  S1 keeps the entry granted at the last edge
+-- RANKS = 1 leaves S2 no second rank, a failure run of the rate.
 
 type
   in_t     : 0..INPUTS-1;
@@ -55,7 +60,7 @@ type
   size_t   : enum { HDR, ONE, TWO };
   entry_t  : 0..W-1;
   count_t  : 0..W;
-  rank_t   : 0..RANKS-1;
+  rank_t   : 0..1;
   kind_t   : 0..4*OUTPUTS;
   kind1_t  : 0..(INPUTS = 2 ? 4*OUTPUTS : 0);
   credit_t : 0..CAP;
@@ -71,14 +76,6 @@ type
     granted : boolean;
   end;
 
-  cand_rec : record
-    valid : boolean;
-    entry : entry_t;
-    size  : size_t;
-    first : 0..1;
-    stale : boolean;
-  end;
-
   grant_rec : record
     valid : boolean;
     entry : entry_t;
@@ -87,7 +84,7 @@ type
   request_rec : record
     valid : boolean;
     class : class_t;
-    rank  : rank_t;
+    entry : entry_t;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -96,7 +93,8 @@ type
 var
   win       : array[in_t] of array[entry_t] of entry_rec;
   parity    : array[in_t] of 0..1;
-  cand      : array[in_t] of array[out_t] of array[class_t] of array[rank_t] of cand_rec;
+  cand      : array[in_t] of array[entry_t] of boolean;
+  rank      : array[in_t] of array[entry_t] of rank_t;
   last      : array[in_t] of grant_rec;
   before    : array[in_t] of grant_rec;
   in_busy   : array[in_t] of 0..1;
@@ -214,47 +212,58 @@ end;
 -- ----------------------------------------------------------------------------
 -- S2 masks
 -- ----------------------------------------------------------------------------
-function Recent(i : in_t; e : entry_t) : boolean;
+-- The group of input i granted at the last edge
+function Behind(i : in_t; o : out_t; c : class_t) : boolean;
 begin
-  if last[i].valid & last[i].entry = e then
-    return true;
-  endif;
-  return MUTANT != 1 & before[i].valid & before[i].entry = e;
-end;
-
-function Fits(i : in_t; o : out_t; c : class_t; x : cand_rec) : boolean;
-begin
-  if RATE = 0 & counter[o][c] < Need(x.size) then
+  if MUTANT = 1 | !last[i].valid then
     return false;
   endif;
-  if MACRO = 1 & in_macro[i] != 2 & x.size != HDR & x.first = in_macro[i] then
+  return win[i][last[i].entry].out = o & win[i][last[i].entry].class = c;
+end;
+
+function Fits(i : in_t; o : out_t; c : class_t; e : entry_t) : boolean;
+begin
+  if RATE = 0 & counter[o][c] < Need(win[i][e].size) then
+    return false;
+  endif;
+  if MACRO = 1 & in_macro[i] != 2 & win[i][e].size != HDR & win[i][e].first = in_macro[i] then
     return false;
   endif;
   return true;
 end;
 
--- The oldest rank that was not granted on the last two edges is the only one
--- that may be granted, so that a rank never passes an older one that lacks
--- credits or would share a macro read.
+-- Only the head rank of a group may be granted, and the credit and macro
+-- checks apply to it alone, so that a rank never passes an older one that
+-- lacks credits or would share a macro read.
 function Pick(i : in_t; o : out_t; c : class_t) : request_rec;
-var q : request_rec;
+var
+  q    : request_rec;
+  head : rank_t;
 begin
   q.valid := false;
   q.class := c;
-  q.rank := 0;
-  for r : rank_t do
-    if !q.valid & cand[i][o][c][r].valid & !Recent(i, cand[i][o][c][r].entry) then
-      if MUTANT != 2 | Fits(i, o, c, cand[i][o][c][r]) then
-        q.valid := true;
-        q.rank := r;
-      endif;
-    endif;
-  end;
-  if q.valid & !Fits(i, o, c, cand[i][o][c][q.rank]) then
-    q.valid := false;
+  undefine q.entry;
+  if Behind(i, o, c) then
+    head := 1;
+  else
+    head := 0;
   endif;
-  if in_busy[i] != 0 | out_busy[o] != 0 then
-    q.valid := false;
+  for r : rank_t do
+    for e : entry_t do
+      if !q.valid & cand[i][e] & rank[i][e] = r
+         & win[i][e].out = o & win[i][e].class = c then
+        if (MUTANT != 2 & r = head) | (MUTANT = 2 & r >= head & Fits(i, o, c, e)) then
+          q.valid := true;
+          q.entry := e;
+        endif;
+      endif;
+    end;
+  end;
+  if q.valid then
+    if !Fits(i, o, c, q.entry) | in_busy[i] != 0 | out_busy[o] != 0 then
+      q.valid := false;
+      undefine q.entry;
+    endif;
   endif;
   return q;
 end;
@@ -262,18 +271,15 @@ end;
 -- ----------------------------------------------------------------------------
 -- Checks at each grant
 -- ----------------------------------------------------------------------------
-procedure CheckGrant(i : in_t; o : out_t; c : class_t; x : cand_rec);
-var e : entry_t;
+procedure CheckGrant(i : in_t; o : out_t; c : class_t; e : entry_t; clearing : grant_rec);
 begin
-  e := x.entry;
-  if x.stale | !win[i][e].valid then
+  if !win[i][e].valid | (clearing.valid & clearing.entry = e) then
     error "grant of a cleared window entry";
   endif;
   if win[i][e].granted then
     error "window entry granted twice";
   endif;
-  assert win[i][e].out = o & win[i][e].class = c & win[i][e].size = x.size
-    "candidate does not match its entry";
+  assert win[i][e].out = o & win[i][e].class = c "candidate does not match its entry";
 
   for f : entry_t do
     if f != e & win[i][f].valid then
@@ -288,7 +294,7 @@ begin
     endif;
   end;
 
-  if RATE = 0 & held[o][c] + Need(x.size) > CAP then
+  if RATE = 0 & held[o][c] + Need(win[i][e].size) > CAP then
     error "output credit exceeded";
   endif;
 end;
@@ -304,13 +310,9 @@ begin
       win[i][e].valid := false;
     end;
     parity[i] := 0;
-    for o : out_t do
-      for c : class_t do
-        for r : rank_t do
-          undefine cand[i][o][c][r];
-          cand[i][o][c][r].valid := false;
-        end;
-      end;
+    for e : entry_t do
+      cand[i][e] := false;
+      undefine rank[i][e];
     end;
     undefine last[i];
     last[i].valid := false;
@@ -351,15 +353,18 @@ ruleset load0 : kind_t; load1 : kind1_t; back : return_t do
     gnt       : array[in_t] of boolean;
     gnt_out   : array[in_t] of out_t;
     gnt_class : array[in_t] of class_t;
-    gnt_cand  : array[in_t] of cand_rec;
+    gnt_entry : array[in_t] of entry_t;
+    gnt_size  : array[in_t] of size_t;
     row_free  : array[in_t] of boolean;
     col_free  : array[out_t] of boolean;
     col_size  : array[out_t] of size_t;
     col_used  : array[out_t] of boolean;
-    next_cand : array[in_t] of array[out_t] of array[class_t] of array[rank_t] of cand_rec;
-    clearing     : grant_rec;
-    n         : 0..RANKS;
-    blocked   : boolean;
+    next_cand : array[in_t] of array[entry_t] of boolean;
+    next_rank : array[in_t] of array[entry_t] of rank_t;
+    clearing  : grant_rec;
+    live      : array[entry_t] of boolean;
+    same      : 0..W;
+    posted    : boolean;
     d         : 0..1;
     o         : 0..1;
     c         : class_t;
@@ -368,7 +373,6 @@ ruleset load0 : kind_t; load1 : kind1_t; back : return_t do
     free      : entry_t;
     found     : boolean;
     k         : kind_t;
-    x         : cand_rec;
     ret       : 0..1;
     any       : boolean;
     waiting   : array[in_t] of boolean;
@@ -384,12 +388,27 @@ ruleset load0 : kind_t; load1 : kind1_t; back : return_t do
         & (forall p : out_t do forall q : class_t do counter[p][q] = CAP end end);
     end;
 
+    -- S2 reads the entry registers of every candidate
+    for i : in_t do
+      for f : entry_t do
+        if cand[i][f] & !win[i][f].valid then
+          error "candidate on a cleared window entry";
+        endif;
+      end;
+    end;
+
     -- S2 requests, one class for each input and output
     for i : in_t do
       gnt[i] := false;
+      undefine gnt_out[i];
+      undefine gnt_class[i];
+      undefine gnt_entry[i];
+      undefine gnt_size[i];
       row_free[i] := true;
       for p : out_t do
         req[i][p].valid := false;
+        undefine req[i][p].class;
+        undefine req[i][p].entry;
         for step := 0 to 1 do
           if !req[i][p].valid then
             if (step = 0) = (class_ptr[i] = P) then
@@ -407,6 +426,7 @@ ruleset load0 : kind_t; load1 : kind1_t; back : return_t do
     for p : out_t do
       col_free[p] := true;
       col_used[p] := false;
+      undefine col_size[p];
     end;
     for step := 0 to 1 do
       d := (diagonal + step) % 2;
@@ -419,7 +439,8 @@ ruleset load0 : kind_t; load1 : kind1_t; back : return_t do
             gnt[i] := true;
             gnt_out[i] := o;
             gnt_class[i] := req[i][o].class;
-            gnt_cand[i] := cand[i][o][req[i][o].class][req[i][o].rank];
+            gnt_entry[i] := req[i][o].entry;
+            gnt_size[i] := win[i][req[i][o].entry].size;
           endif;
         endif;
       end;
@@ -428,10 +449,15 @@ ruleset load0 : kind_t; load1 : kind1_t; back : return_t do
     -- checks and the partners' buffers
     any := false;
     for i : in_t do
+      if MUTANT = 4 then
+        clearing := before[i];
+      else
+        clearing := last[i];
+      endif;
       if gnt[i] then
-        CheckGrant(i, gnt_out[i], gnt_class[i], gnt_cand[i]);
+        CheckGrant(i, gnt_out[i], gnt_class[i], gnt_entry[i], clearing);
         col_used[gnt_out[i]] := true;
-        col_size[gnt_out[i]] := gnt_cand[i].size;
+        col_size[gnt_out[i]] := gnt_size[i];
         any := true;
       endif;
     end;
@@ -451,11 +477,11 @@ ruleset load0 : kind_t; load1 : kind1_t; back : return_t do
     end;
     for i : in_t do
       if gnt[i] & RATE = 0 then
-        held[gnt_out[i]][gnt_class[i]] := held[gnt_out[i]][gnt_class[i]] + Need(gnt_cand[i].size);
+        held[gnt_out[i]][gnt_class[i]] := held[gnt_out[i]][gnt_class[i]] + Need(gnt_size[i]);
         if MUTANT = 3 then
-          debit[gnt_out[i]][gnt_class[i]] := Need(gnt_cand[i].size);
+          debit[gnt_out[i]][gnt_class[i]] := Need(gnt_size[i]);
         else
-          counter[gnt_out[i]][gnt_class[i]] := counter[gnt_out[i]][gnt_class[i]] - Need(gnt_cand[i].size);
+          counter[gnt_out[i]][gnt_class[i]] := counter[gnt_out[i]][gnt_class[i]] - Need(gnt_size[i]);
         endif;
       endif;
     end;
@@ -470,58 +496,54 @@ ruleset load0 : kind_t; load1 : kind1_t; back : return_t do
     end;
 
     for i : in_t do
-      -- S1 from the window before this edge
       if MUTANT = 4 then
         clearing := before[i];
       else
         clearing := last[i];
       endif;
-      for p : out_t do
-        for q : class_t do
-          n := 0;
-          blocked := false;
-          for r : rank_t do
-            undefine next_cand[i][p][q][r];
-            next_cand[i][p][q][r].valid := false;
-          end;
-          for age := 0 to W-1 do
-            for f : entry_t do
-              if win[i][f].valid then
-                if win[i][f].age = age & win[i][f].out = p then
-                  if win[i][f].class = P & !(MUTANT = 5 & q = CPL) then
-                    if q = CPL then
-                      blocked := true;
-                    endif;
-                  endif;
-                  if win[i][f].class = q & !blocked & n < RANKS then
-                    next_cand[i][p][q][n].valid := true;
-                    next_cand[i][p][q][n].entry := f;
-                    next_cand[i][p][q][n].size := win[i][f].size;
-                    next_cand[i][p][q][n].first := win[i][f].first;
-                    next_cand[i][p][q][n].stale := clearing.valid & clearing.entry = f;
-                    n := n + 1;
-                  endif;
-                endif;
+
+      -- S1 from the window before this edge, without the last edge's grant
+      for f : entry_t do
+        live[f] := win[i][f].valid
+          & !(MUTANT != 6 & last[i].valid & last[i].entry = f);
+      end;
+      for f : entry_t do
+        next_cand[i][f] := false;
+        undefine next_rank[i][f];
+        if live[f] then
+          same := 0;
+          posted := false;
+          for g : entry_t do
+            if g != f & live[g] & win[i][g].age < win[i][f].age & win[i][g].out = win[i][f].out then
+              if win[i][g].class = win[i][f].class then
+                same := same + 1;
               endif;
-            end;
+              if win[i][g].class = P & !(MUTANT = 5 & win[i][f].class = CPL) then
+                posted := true;
+              endif;
+            endif;
           end;
-        end;
+          if same < RANKS & (win[i][f].class = P | !posted) then
+            next_cand[i][f] := true;
+            next_rank[i][f] := same;
+          endif;
+        endif;
       end;
 
       -- busy input and macro of its last beat
       if gnt[i] then
-        in_busy[i] := Beats(gnt_cand[i].size) - 1;
-        if gnt_cand[i].size = HDR | MACRO = 0 then
+        in_busy[i] := Beats(gnt_size[i]) - 1;
+        if gnt_size[i] = HDR | MACRO = 0 then
           in_macro[i] := 2;
         else
-          in_macro[i] := (gnt_cand[i].first + Beats(gnt_cand[i].size) - 1) % 2;
+          in_macro[i] := (win[i][gnt_entry[i]].first + Beats(gnt_size[i]) - 1) % 2;
         endif;
         if gnt_class[i] = P then
           class_ptr[i] := CPL;
         else
           class_ptr[i] := P;
         endif;
-        win[i][gnt_cand[i].entry].granted := true;
+        win[i][gnt_entry[i]].granted := true;
       elsif in_busy[i] > 0 then
         in_busy[i] := 0;
       else
@@ -553,6 +575,7 @@ ruleset load0 : kind_t; load1 : kind1_t; back : return_t do
         end;
       endif;
 
+      -- the loaded entry is younger than every entry present
       if i = 0 then
         k := load0;
       else
@@ -577,17 +600,20 @@ ruleset load0 : kind_t; load1 : kind1_t; back : return_t do
 
       -- grant history
       before[i] := last[i];
+      if MUTANT != 4 then
+        undefine before[i].entry;
+      endif;
       undefine last[i];
       last[i].valid := gnt[i];
       if gnt[i] then
-        last[i].entry := gnt_cand[i].entry;
+        last[i].entry := gnt_entry[i];
       endif;
       if !before[i].valid then
-        undefine before[i];
-        before[i].valid := false;
+        undefine before[i].entry;
       endif;
     end;
     cand := next_cand;
+    rank := next_rank;
 
     if INPUTS * OUTPUTS > 1 then
       diagonal := (diagonal + 1) % 2;

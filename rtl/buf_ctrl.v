@@ -5,6 +5,7 @@ module buf_ctrl (
     input              clk,
     input              rst_n,
     input              scan_en,
+    input      [2:0]   tile_id,
 
     // Data beats from the parser
     input              wr_valid,
@@ -22,6 +23,7 @@ module buf_ctrl (
     input      [6:0]   gnt_slot,
     input      [2:0]   gnt_dbeats,
     input              gnt_first,
+    input              gnt_ur,
 
     // Buffer output to the crossbar, beat n from edge g+3+n
     output reg         bo_valid,
@@ -38,16 +40,16 @@ module buf_ctrl (
     // ------------------------------------------------------------------------
     // Beat schedule
     //   entry k describes the beat due at the output register k edges ahead
-    //   fields: {valid, data, macro, half, sop, eop, slot[6:0]}
+    //   fields: {ur, valid, data, macro, half, sop, eop, slot[6:0]}
     // ------------------------------------------------------------------------
     localparam LAST = 5;
 
-    reg  [12:0]  due [1:LAST];
+    reg  [13:0]  due [1:LAST];
 
     // Beats of the new grant land at 3 to 6 edges ahead
     wire [2:0]   gnt_beats = (gnt_dbeats == 3'd0) ? 3'd1 : gnt_dbeats;
     wire         gnt_data  = gnt_dbeats != 3'd0;
-    wire [12:0]  fresh [3:6];
+    wire [13:0]  fresh [3:6];
 
     genvar n;
     generate
@@ -58,11 +60,11 @@ module buf_ctrl (
             wire beat_sop   = (n == 0);
             wire beat_eop   = (n == gnt_beats - 1);
 
-            assign fresh[n+3] = {beat_valid, gnt_data, beat_macro, beat_half, beat_sop, beat_eop, gnt_slot};
+            assign fresh[n+3] = {gnt_ur, beat_valid, gnt_data, beat_macro, beat_half, beat_sop, beat_eop, gnt_slot};
         end
     endgenerate
 
-    wire [12:0]  merged [1:6];
+    wire [13:0]  merged [1:6];
 
     assign merged[1] = due[1];
     assign merged[2] = due[2];
@@ -76,7 +78,7 @@ module buf_ctrl (
     always @(posedge clk) begin
         if (!rst_n) begin
             for (k = 1; k <= LAST; k = k + 1) begin
-                due[k] <= 13'd0;
+                due[k] <= 14'd0;
             end
         end else begin
             for (k = 1; k <= LAST; k = k + 1) begin
@@ -244,8 +246,23 @@ module buf_ctrl (
         .gclk    (hdr_clk)
     );
 
+    // Unsupported Request completion for a request held for a down link,
+    // made from the request's header as the parser makes its own
+    wire [31:0]  req_dw0   = hdr_rdata[31:0];
+    wire [31:0]  req_dw1   = hdr_rdata[63:32];
+    wire [31:0]  req_dw2   = hdr_rdata[95:64];
+    wire [31:0]  req_dw3   = hdr_rdata[127:96];
+    wire         req_cfg   = (req_dw0[28:25] == 4'b0010);
+    wire [4:0]   req_low   = req_dw0[29] ? req_dw3[6:2] : req_dw2[6:2];
+    wire [7:0]   completer = req_cfg ? req_dw2[31:24] : 8'd0;
+    wire [6:0]   lower     = req_cfg ? 7'd0 : {req_low, 2'b00};
+    wire [31:0]  ur_dw0    = {3'b000, 5'b01010, 1'b0, req_dw0[22:20], 4'd0, 2'd0, req_dw0[13:12], 2'd0, 10'd0};
+    wire [31:0]  ur_dw1    = {completer, 2'b00, tile_id, 3'b000, 3'b001, 1'b0, 12'd4};
+    wire [31:0]  ur_dw2    = {req_dw1[31:16], req_dw1[15:8], 1'b0, lower};
+    wire [127:0] ur_hdr    = {32'd0, ur_dw2, ur_dw1, ur_dw0};
+
     always @(posedge hdr_clk) begin
-        bo_hdr <= hdr_rdata;
+        bo_hdr <= merged[1][13] ? ur_hdr : hdr_rdata;
     end
 
 endmodule

@@ -40,6 +40,45 @@ module class_queue (
     wire [25:0]  enq_element = {seq, enq_info, enq_slot};
 
     // ------------------------------------------------------------------------
+    // Ageing of held NP and TCPL heads
+    // ------------------------------------------------------------------------
+    // A TLP's age is seq less its arrival number. A queued P or CPL TLP stays
+    // below age 128, but an NP or TCPL TLP held back by its window cap does
+    // not, and mod 256 it would then compare as young. The classes of the
+    // last 127 arrivals show when such a TLP turns 128, each old count holds
+    // how many queued TLPs of its class are that old, and an old head carries
+    // seq less 128, older than every other head.
+    reg  [253:0] recent;
+    reg          recent_full;
+    reg  [7:0]   np_old;
+    reg  [7:0]   tcpl_old;
+    wire         recent_clk;
+
+    clk_gate u_recent_gate (
+        .clk     (clk),
+        .en      (enq_valid),
+        .test_en (scan_en),
+        .gclk    (recent_clk)
+    );
+
+    always @(posedge recent_clk) begin
+        recent <= {recent[251:0], enq_queue == 2'd3, enq_queue == 2'd1};
+    end
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            recent_full <= 1'b0;
+        end else if (enq_valid && seq == 8'd126) begin
+            recent_full <= 1'b1;
+        end
+    end
+
+    wire         np_aged   = enq_valid & recent_full & recent[252];
+    wire         tcpl_aged = enq_valid & recent_full & recent[253];
+    wire [7:0]   seq_next  = seq + {7'd0, enq_valid};
+    wire [7:0]   old_seq   = {~seq_next[7], seq_next[6:0]};
+
+    // ------------------------------------------------------------------------
     // Link table, one clock-gated row per slot
     // ------------------------------------------------------------------------
     reg  [6:0]   tail [0:3];
@@ -101,12 +140,49 @@ module class_queue (
     // ------------------------------------------------------------------------
     // Head, second and tail of each queue
     // ------------------------------------------------------------------------
+    wire [3:0]   popped = head_pop & head_live;
+    wire [7:0]   np_old_next;
+    wire [7:0]   tcpl_old_next;
+
+    assign np_old_next   = np_old + {7'd0, np_aged} - {7'd0, popped[1]};
+    assign tcpl_old_next = tcpl_old + {7'd0, tcpl_aged} - {7'd0, popped[3]};
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            np_old   <= 8'd0;
+            tcpl_old <= 8'd0;
+        end else begin
+            np_old   <= np_old_next;
+            tcpl_old <= tcpl_old_next;
+        end
+    end
+
+    // The counts are signed, since a young TLP popped before it ages counts
+    // below zero. The head after this edge is old when the next count is
+    // above zero, chosen from flags of the register so that the pop from the
+    // window only selects.
+    wire [3:0]   head_old;
+    wire [2:0]   np_above;              // count above -1, 0 and 1
+    wire [2:0]   tcpl_above;
+
+    assign np_above   = {~np_old[7] & |np_old[6:1], ~np_old[7] & |np_old[6:0], ~np_old[7]};
+    assign tcpl_above = {~tcpl_old[7] & |tcpl_old[6:1], ~tcpl_old[7] & |tcpl_old[6:0], ~tcpl_old[7]};
+
+    assign head_old[0] = 1'b0;
+    assign head_old[1] = popped[1] ? (np_aged ? np_above[1] : np_above[2])
+                                   : (np_aged ? np_above[0] : np_above[1]);
+    assign head_old[2] = 1'b0;
+    assign head_old[3] = popped[3] ? (tcpl_aged ? tcpl_above[1] : tcpl_above[2])
+                                   : (tcpl_aged ? tcpl_above[0] : tcpl_above[1]);
+
     genvar q;
     generate
         for (q = 0; q < 4; q = q + 1) begin : g_queue
             wire enq         = enq_valid & (enq_queue == q);
-            wire pop         = head_pop[q] & head_live[q];
+            wire pop         = popped[q];
             wire second_last = second_element[q][6:0] == tail[q];
+
+            wire [28:0] second_head = expand(second_element[q]);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -142,9 +218,15 @@ module class_queue (
             always @(posedge clk) begin
                 if (!rst_n) begin
                     head_element[q] <= 29'd0;
+                end else if (head_old[q]) begin
+                    if (pop) begin
+                        head_element[q] <= {old_seq, second_head[20:0]};
+                    end else begin
+                        head_element[q][28:21] <= old_seq;
+                    end
                 end else if (pop) begin
                     if (second_live[q]) begin
-                        head_element[q] <= expand(second_element[q]);
+                        head_element[q] <= second_head;
                     end else begin
                         head_element[q] <= expand(enq_element);
                     end

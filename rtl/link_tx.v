@@ -525,6 +525,11 @@ module link_tx (
     wire start_ok   = rx_ready && !rx_ready_fall && partner_ready;
     wire start_drop = stage_valid && stage_sop && !start_ok;
     wire port_take  = stage_valid && partner_ready && !start_drop;
+
+    // The valid register takes P from its pin as well, so that the half
+    // driven from the edge that samples P low is never valid. This is the
+    // one gate between a port pin and its register.
+    wire port_valid_next = port_take && port_ready;
     wire send_cut   = send_active && (!partner_ready || start_drop);
     wire send_go    = (send_active && !send_cut) || can_start;
     wire last_half  = head_eop && (send_half || !head_two);
@@ -546,7 +551,7 @@ module link_tx (
             stage_valid <= send_go;
             stage_sop   <= can_start;
             stage_eop   <= send_go && last_half;
-            port_valid  <= port_take;
+            port_valid  <= port_valid_next;
             port_sop    <= port_take && stage_sop;
             port_eop    <= port_take && stage_eop;
             sop_gap     <= can_start;

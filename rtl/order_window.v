@@ -86,10 +86,15 @@ module order_window #(
 
             assign seq[q] = head_info[29*q+21 +: 8];
 
-            // A head is oldest when every other eligible head is younger, mod 256
+            // A head is oldest when every other eligible head is younger, mod
+            // 256. Old NP and TCPL heads both carry the same number, and the
+            // NP head then goes first.
             for (r = 0; r < 4; r = r + 1) begin : g_cmp
                 if (r == q) begin : g_self
                     assign younger[r] = 1'b1;
+                end else if (q == 1 && r == 3) begin : g_tie
+                    wire [7:0] diff = seq[q] - seq[r];
+                    assign younger[r] = ~eligible[r] | (diff >= 8'd128) | (seq[q] == seq[r]);
                 end else begin : g_other
                     wire [7:0] diff = seq[q] - seq[r];
                     assign younger[r] = ~eligible[r] | (diff >= 8'd128);

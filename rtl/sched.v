@@ -25,6 +25,7 @@ module sched #(
     input  [3:0]       tx_ok,
     input  [3:0]       tx_restart,
     input  [7:0]       txf_freed,
+    input  [3:0]       link_en,
 
     // Uplink credit return from the fabric
     input              up_rx_cr_valid,
@@ -37,7 +38,12 @@ module sched #(
     output [34:0]      gnt_slot,
     output [14:0]      gnt_dbeats,
     output [4:0]       gnt_first,
-    output [24:0]      xbar_sel
+    output [4:0]       gnt_ur,
+    output [24:0]      xbar_sel,
+
+    // TLPs ended for a down link, per input
+    output [4:0]       end_drop,
+    output [4:0]       end_ur
 );
 
     // ------------------------------------------------------------------------
@@ -285,6 +291,8 @@ module sched #(
     reg  [14:0]      gnt_entries_q;
     reg  [19:0]      gnt_dcred_q;
     reg  [24:0]      xbar_sel_q;
+    reg  [4:0]       gnt_ur_q;
+    reg  [4:0]       end_drop_q;
 
     // ------------------------------------------------------------------------
     // Uplink credit port register
@@ -302,6 +310,54 @@ module sched #(
     end
 
     // ------------------------------------------------------------------------
+    // Link down
+    // ------------------------------------------------------------------------
+    // A link is down while link_en is clear, or once its transmit session
+    // has not run for 4096 cycles. Every TLP granted to it is then ended
+    // without a beat on the crossbar, except that a non-posted request goes
+    // to its own input port as an Unsupported Request completion.
+    //
+    // Requests are answered for one down link a cycle, so that the diagonal
+    // has one such group per input. The turn moves on every cycle, so an
+    // answered group is never granted on two edges in a row and the rank
+    // choice below needs no change for it.
+    reg  [12:0]     down_count [0:3];
+    reg  [3:0]      down;                   // granted TLPs are ended
+    reg  [3:0]      down_last;              // as it was for the last edge's grant
+    reg  [1:0]      turn;                   // down link whose requests are answered
+    wire [3:0]      down_next;
+    wire [3:0]      turn_next;
+    wire [4:0]      last_ended = {1'b0, down_last};
+
+    genvar q;
+    generate
+        for (q = 0; q < 4; q = q + 1) begin : g_down
+            always @(posedge clk) begin
+                if (!rst_n || tx_ok[q]) begin
+                    down_count[q] <= 13'd0;
+                end else if (!down_count[q][12]) begin
+                    down_count[q] <= down_count[q] + 13'd1;
+                end
+            end
+
+            assign down_next[q] = ~link_en[q] | down_count[q][12];
+            assign turn_next[q] = (turn + 2'd1 == q);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            down      <= 4'd0;
+            down_last <= 4'd0;
+            turn      <= 2'd0;
+        end else begin
+            down      <= down_next;
+            down_last <= down;
+            turn      <= turn + 2'd1;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Last edge's grant, from the grant registers
     // ------------------------------------------------------------------------
     wire [4:0]  last_in;                    // input granted on the last edge
@@ -312,10 +368,10 @@ module sched #(
     wire [4:0]  macro_now;
     wire [4:0]  last_out;                   // output granted on the last edge
     wire [14:0] last_span;                  // its busy cycles
+    wire [24:0] last_row;                   // 5*i+o: input i granted output o on the last edge
     reg  [19:0] last_dcred;                 // its data credits
     reg  [14:0] last_credit_class;
     wire [4:0]  out_ready;
-    wire [24:0] last_row;                   // 5*i+o: input i granted output o on the last edge
 
     genvar i;
     genvar o;
@@ -355,10 +411,14 @@ module sched #(
                     else
                         span = span | (last_beats[3*k +: 3] & {3{from[k]}});
                     last_dcred[4*o +: 4]        = last_dcred[4*o +: 4] | (gnt_dcred_q[4*k +: 4] & {4{from[k]}});
-                    last_credit_class[3*o +: 3] = last_credit_class[3*o +: 3]
-                                                | ({last_class[4*k+3] | last_class[4*k+2],
-                                                    last_class[4*k+1],
-                                                    last_class[4*k]} & {3{from[k]}});
+                    // The diagonal carries tile completions alone
+                    if (k == o)
+                        last_credit_class[3*o +: 3] = last_credit_class[3*o +: 3] | {from[k], 2'b00};
+                    else
+                        last_credit_class[3*o +: 3] = last_credit_class[3*o +: 3]
+                                                    | ({last_class[4*k+3] | last_class[4*k+2],
+                                                        last_class[4*k+1],
+                                                        last_class[4*k]} & {3{from[k]}});
                 end
             end
 
@@ -375,8 +435,14 @@ module sched #(
     wire [25*W-1:0] out_col;                // (5*i+o)*W+e: entry e of input i goes to o
     wire [20*W-1:0] class_col;              // (4*i+c)*W+e: entry e of input i has class c
     wire [4:0]      out_open;
+    wire [15*W-1:0] use_entries;            // entry fields as granted
+    wire [15*W-1:0] use_dbeats;
+    wire [20*W-1:0] use_dcred;
+    reg  [5*W-1:0]  end_flag;               // P, CPL or TCPL entry for a down link
+    reg  [5*W-1:0]  answer_flag;            // NP entry for the down link of the turn
+    reg  [5*W-1:0]  hold_flag;              // NP entry for another down link
 
-    assign out_open = {1'b1, tx_ok & ~tx_restart & room_ok};
+    assign out_open = {1'b1, (tx_ok & ~tx_restart & room_ok) | down};
 
     generate
         for (i = 0; i < 5; i = i + 1) begin : g_input
@@ -396,9 +462,33 @@ module sched #(
                 wire        macro_pass;
                 wire        behind;
                 wire        head;
+                wire        ended     = end_flag[W*i + e];
+                wire        answered  = answer_flag[W*i + e];
+                wire        plain     = ~ended & ~answered;
+                wire        own_cpl;
                 integer     k;
 
                 assign credit_hot = {class_hot[3] | class_hot[2], class_hot[1], class_hot[0]};
+
+                // Flags for a down link, registered from the entry as the
+                // window's candidates are, so both describe the same entry
+                always @(posedge clk) begin
+                    if (!rst_n) begin
+                        end_flag[W*i + e]    <= 1'b0;
+                        answer_flag[W*i + e] <= 1'b0;
+                        hold_flag[W*i + e]   <= 1'b0;
+                    end else begin
+                        end_flag[W*i + e]    <= ~class_hot[1] & |(out_hot[3:0] & down_next);
+                        answer_flag[W*i + e] <= class_hot[1] & |(out_hot[3:0] & down_next & turn_next);
+                        hold_flag[W*i + e]   <= class_hot[1] & |(out_hot[3:0] & down_next & ~turn_next);
+                    end
+                end
+
+                // An ended TLP is read as its header alone, and an answered
+                // request leaves as a completion of one header beat.
+                assign use_dbeats[3*W*i + 3*e +: 3]  = beats & {3{plain}};
+                assign use_dcred[4*W*i + 4*e +: 4]   = need_data & {4{plain}};
+                assign use_entries[3*W*i + 3*e +: 3] = plain ? ent_entries[3*W*i + 3*e +: 3] : 3'd1;
 
                 // Credit group of this entry
                 for (o = 0; o < 5; o = o + 1) begin : g_group_out
@@ -414,9 +504,17 @@ module sched #(
                         avail = avail | avail_terms[4*k +: 4];
                 end
 
-                assign hdr_pass   = |(group & hdr_ok);
-                assign data_pass  = (avail >= need_data);
-                assign macro_pass = ~(tail_now[i] & |beats & (first == macro_now[i]));
+                // An answered request needs a CPL header credit of its own
+                // input port, as a tile completion does.
+                if (i < 4) begin : g_own_link
+                    assign own_cpl = hdr_ok[3*i+2] | down[i];
+                end else begin : g_own_uplink
+                    assign own_cpl = hdr_ok[3*i+2];
+                end
+
+                assign hdr_pass   = answered ? own_cpl : ((ended | |(group & hdr_ok)) & ~hold_flag[W*i + e]);
+                assign data_pass  = (avail >= use_dcred[4*W*i + 4*e +: 4]);
+                assign macro_pass = ~(tail_now[i] & |use_dbeats[3*W*i + 3*e +: 3] & (first == macro_now[i]));
 
                 // The window's candidates already leave out the entry granted two
                 // edges ago. The one granted on the last edge is still there as
@@ -426,8 +524,13 @@ module sched #(
 
                 assign eligible[W*i+e] = head & hdr_pass & data_pass & macro_pass;
 
+                // An answered request goes to its own input port
                 for (o = 0; o < 5; o = o + 1) begin : g_out_col
-                    assign out_col[(5*i+o)*W + e] = out_hot[o];
+                    if (o == i) begin : g_own
+                        assign out_col[(5*i+o)*W + e] = out_hot[o] | answered;
+                    end else begin : g_other
+                        assign out_col[(5*i+o)*W + e] = out_hot[o] & ~answered;
+                    end
                 end
                 for (c = 0; c < 4; c = c + 1) begin : g_class_col
                     assign class_col[(4*i+c)*W + e] = class_hot[c];
@@ -511,10 +614,10 @@ module sched #(
                 win_dcred[4*i +: 4]   = 4'd0;
                 for (k = 0; k < W; k = k + 1) begin
                     win_slot[7*i +: 7]    = win_slot[7*i +: 7]    | (ent_slot[7*W*i + 7*k +: 7]    & {7{win_entry[W*i+k]}});
-                    win_dbeats[3*i +: 3]  = win_dbeats[3*i +: 3]  | (ent_dbeats[3*W*i + 3*k +: 3]  & {3{win_entry[W*i+k]}});
+                    win_dbeats[3*i +: 3]  = win_dbeats[3*i +: 3]  | (use_dbeats[3*W*i + 3*k +: 3]  & {3{win_entry[W*i+k]}});
                     win_first[i]          = win_first[i]          | (ent_first[W*i + k]            & win_entry[W*i+k]);
-                    win_entries[3*i +: 3] = win_entries[3*i +: 3] | (ent_entries[3*W*i + 3*k +: 3] & {3{win_entry[W*i+k]}});
-                    win_dcred[4*i +: 4]   = win_dcred[4*i +: 4]   | (ent_dcred[4*W*i + 4*k +: 4]   & {4{win_entry[W*i+k]}});
+                    win_entries[3*i +: 3] = win_entries[3*i +: 3] | (use_entries[3*W*i + 3*k +: 3] & {3{win_entry[W*i+k]}});
+                    win_dcred[4*i +: 4]   = win_dcred[4*i +: 4]   | (use_dcred[4*W*i + 4*k +: 4]   & {4{win_entry[W*i+k]}});
                 end
             end
         end
@@ -535,10 +638,13 @@ module sched #(
             always @(*) begin
                 out_credit_class[3*o +: 3] = 3'd0;
                 for (k = 0; k < 5; k = k + 1)
-                    out_credit_class[3*o +: 3] = out_credit_class[3*o +: 3]
-                                               | ({chosen[4*(5*k+o)+3] | chosen[4*(5*k+o)+2],
-                                                   chosen[4*(5*k+o)+1],
-                                                   chosen[4*(5*k+o)]} & {3{grant[5*k+o]}});
+                    if (k == o)
+                        out_credit_class[3*o +: 3] = out_credit_class[3*o +: 3] | {grant[5*k+o], 2'b00};
+                    else
+                        out_credit_class[3*o +: 3] = out_credit_class[3*o +: 3]
+                                                   | ({chosen[4*(5*k+o)+3] | chosen[4*(5*k+o)+2],
+                                                       chosen[4*(5*k+o)+1],
+                                                       chosen[4*(5*k+o)]} & {3{grant[5*k+o]}});
             end
         end
     endgenerate
@@ -565,7 +671,7 @@ module sched #(
                 wire [7:0]  data_next;
                 wire        take;
 
-                assign took  = last_out[o] & last_credit_class[3*o+c];
+                assign took  = last_out[o] & ~last_ended[o] & last_credit_class[3*o+c];
                 assign debit = last_dcred[4*o +: 4] & {4{took}};
 
                 if (o < 4) begin : g_link
@@ -637,7 +743,7 @@ module sched #(
     // and one granted on this edge then needs room for two.
     generate
         for (o = 0; o < 4; o = o + 1) begin : g_space
-            wire [2:0] took_room = last_span[3*o +: 3] & {3{last_out[o]}};
+            wire [2:0] took_room = last_span[3*o +: 3] & {3{last_out[o] & ~last_ended[o]}};
             wire [4:0] space_now = space[5*o +: 5] + {3'd0, txf_freed[2*o +: 2]} - {2'd0, took_room};
 
             always @(posedge clk) begin
@@ -744,12 +850,22 @@ module sched #(
     // Grant registers
     // ------------------------------------------------------------------------
     wire [24:0] grant_by_out;
+    wire [4:0]  answer_granted;
+    wire [4:0]  end_granted;
+    wire [24:0] xbar_live;
 
     generate
         for (o = 0; o < 5; o = o + 1) begin : g_by_out
             for (i = 0; i < 5; i = i + 1) begin : g_by_in
                 assign grant_by_out[5*o+i] = grant[5*i+o];
+                assign xbar_live[5*o+i]    = xbar_sel_q[5*o+i] & ~last_ended[o];
             end
+        end
+
+        // The only NP class on the diagonal is an answered request
+        for (i = 0; i < 5; i = i + 1) begin : g_answer
+            assign answer_granted[i] = grant[5*i+i] & chosen[4*(5*i+i)+1];
+            assign end_granted[i]    = |(grant[5*i +: 4] & down);
         end
     endgenerate
 
@@ -762,6 +878,8 @@ module sched #(
             gnt_entries_q <= 15'd0;
             gnt_dcred_q   <= 20'd0;
             xbar_sel_q    <= 25'd0;
+            gnt_ur_q      <= 5'd0;
+            end_drop_q    <= 5'd0;
         end else begin
             gnt_valid_q   <= in_granted;
             gnt_slot_q    <= win_slot;
@@ -770,6 +888,8 @@ module sched #(
             gnt_entries_q <= win_entries;
             gnt_dcred_q   <= win_dcred;
             xbar_sel_q    <= grant_by_out;
+            gnt_ur_q      <= answer_granted;
+            end_drop_q    <= end_granted;
         end
     end
 
@@ -777,7 +897,10 @@ module sched #(
     assign gnt_slot   = gnt_slot_q;
     assign gnt_dbeats = gnt_dbeats_q;
     assign gnt_first  = gnt_first_q;
-    assign xbar_sel   = xbar_sel_q;
+    assign gnt_ur     = gnt_ur_q;
+    assign xbar_sel   = xbar_live;
+    assign end_drop   = end_drop_q;
+    assign end_ur     = gnt_ur_q;
     assign gnt_entry  = last_entry;
 
 endmodule

@@ -16,9 +16,11 @@ module tile_regs #(
     input      [31:0]  cfg_wdata,
     output reg [31:0]  cfg_rdata,
 
-    // Events from the five parsers
+    // Events from the five parsers, and from the scheduler for a down link
     input      [4:0]   drop_inc,
     input      [4:0]   ur_inc,
+    input      [4:0]   end_drop_inc,
+    input      [4:0]   end_ur_inc,
 
     // Routing registers to the parsers
     output reg [3:0]   link_en,
@@ -114,16 +116,20 @@ module tile_regs #(
     genvar i;
     generate
         for (i = 0; i < 5; i = i + 1) begin : g_count
-            wire drop_clear = write & drop_page & (count_sel == i);
-            wire ur_clear   = write & ur_page & (count_sel == i);
+            wire        drop_clear = write & drop_page & (count_sel == i);
+            wire        ur_clear   = write & ur_page & (count_sel == i);
+            wire [16:0] drop_sum   = {1'b0, drop_count[i]} + {15'd0, drop_inc[i]} + {15'd0, end_drop_inc[i]};
+            wire [16:0] ur_sum     = {1'b0, ur_count[i]} + {15'd0, ur_inc[i]} + {15'd0, end_ur_inc[i]};
 
             always @(posedge clk) begin
                 if (!rst_n) begin
                     drop_count[i] <= 16'd0;
                 end else if (drop_clear) begin
                     drop_count[i] <= 16'd0;
-                end else if (drop_inc[i] && drop_count[i] != 16'hffff) begin
-                    drop_count[i] <= drop_count[i] + 16'd1;
+                end else if (drop_sum[16]) begin
+                    drop_count[i] <= 16'hffff;
+                end else begin
+                    drop_count[i] <= drop_sum[15:0];
                 end
             end
 
@@ -132,8 +138,10 @@ module tile_regs #(
                     ur_count[i] <= 16'd0;
                 end else if (ur_clear) begin
                     ur_count[i] <= 16'd0;
-                end else if (ur_inc[i] && ur_count[i] != 16'hffff) begin
-                    ur_count[i] <= ur_count[i] + 16'd1;
+                end else if (ur_sum[16]) begin
+                    ur_count[i] <= 16'hffff;
+                end else begin
+                    ur_count[i] <= ur_sum[15:0];
                 end
             end
         end

@@ -248,6 +248,7 @@ module tl_tile (
     wire [34:0]      gnt_slot;
     wire [14:0]      gnt_dbeats;
     wire [4:0]       gnt_first;
+    wire [4:0]       gnt_ur;
     wire [24:0]      xbar_sel;
 
     // Buffer outputs and crossbar outputs
@@ -271,6 +272,8 @@ module tl_tile (
     wire [31:0]      cfg_rdata;
     wire [4:0]       drop_inc;
     wire [4:0]       ur_inc;
+    wire [4:0]       end_drop;
+    wire [4:0]       end_ur;
     wire [3:0]       link_en;
     wire [175:0]     mem_base;
     wire [175:0]     mem_limit;
@@ -503,6 +506,7 @@ module tl_tile (
                 .clk        (core_clk_tree),
                 .rst_n      (core_rst_sync_n),
                 .scan_en    (scan_en),
+                .tile_id    (tile_id),
                 .wr_valid   (wr_valid),
                 .wr_macro   (wr_macro),
                 .wr_line    (wr_line),
@@ -514,6 +518,7 @@ module tl_tile (
                 .gnt_slot   (gnt_slot[7*i+6:7*i]),
                 .gnt_dbeats (gnt_dbeats[3*i+2:3*i]),
                 .gnt_first  (gnt_first[i]),
+                .gnt_ur     (gnt_ur[i]),
                 .bo_valid   (bo_valid[i]),
                 .bo_sop     (bo_sop[i]),
                 .bo_eop     (bo_eop[i]),
@@ -580,6 +585,7 @@ module tl_tile (
         .tx_ok          (tx_ok),
         .tx_restart     (tx_restart),
         .txf_freed      (txf_freed),
+        .link_en        (link_en),
         .up_rx_cr_valid (up_rx_cr_valid),
         .up_rx_cr_class (up_rx_cr_class),
         .up_rx_cr_data  (up_rx_cr_data),
@@ -588,7 +594,10 @@ module tl_tile (
         .gnt_slot       (gnt_slot),
         .gnt_dbeats     (gnt_dbeats),
         .gnt_first      (gnt_first),
-        .xbar_sel       (xbar_sel)
+        .gnt_ur         (gnt_ur),
+        .xbar_sel       (xbar_sel),
+        .end_drop       (end_drop),
+        .end_ur         (end_ur)
     );
 
     xbar u_xbar (
@@ -646,6 +655,8 @@ module tl_tile (
         .cfg_rdata       (cfg_rdata),
         .drop_inc        (drop_inc),
         .ur_inc          (ur_inc),
+        .end_drop_inc    (end_drop),
+        .end_ur_inc      (end_ur),
         .link_en         (link_en),
         .mem_base        (mem_base),
         .mem_limit       (mem_limit),

@@ -14,7 +14,7 @@ verilator --binary --timing -j 4 --x-initial unique -Wno-fatal -Wno-lint -Wno-st
 # Every test at several phases of the two clocks, from a random start state
 pass=0
 fail=0
-for test in lengths traffic rx_stress core link both partner partner_core mixed random_start partner_up; do
+for test in lengths traffic rx_stress core link both partner partner_core mixed random_start partner_up tx_ready_pulse; do
     for phases in 0:0 311:0 0:137 250:499 600:3; do
         log=$("$out/Vlink_tb" +test=$test +seed=$seed +events=25 \
               +core_phase=${phases%:*} +link_phase=${phases#*:} \

@@ -344,6 +344,7 @@ module link_tb;
     bit  p_advertising;
     bit  p_reset_request;
     int  p_reset_length;
+    bit  p_pulse;
     int  p_ready_history;
     int  p_soft_left = -1;
     int  p_low_count;
@@ -442,7 +443,7 @@ module link_tb;
             end
             p_in_reset     = 1'b1;
             p_reset_left   = p_reset_length;
-            p_restart_left = ((p_reset_length == 0) || (rnd() % 4 == 0)) ? 0 : rnd_range(1, 40);
+            p_restart_left = ((p_reset_length == 0) || p_pulse || (rnd() % 4 == 0)) ? 0 : rnd_range(1, 40);
             p_tx_busy      = 1'b0;
         end
     endtask
@@ -535,11 +536,11 @@ module link_tb;
             fail("partner: tile ready high while the partner is not ready");
         end
 
-        // Halves from the tile. One launched at an edge that sampled the
-        // partner's ready low is ignored, so that the rest of a TLP after a
-        // short low arrives as a fragment.
+        // Halves from the tile, taken at an edge that ends a cycle in which
+        // the partner's ready is high. After a low of one cycle the rest of
+        // a TLP would arrive as a fragment.
         t_since_sop = t_since_sop + 1;
-        if (!p_ready_history[1]) begin
+        if (!p_ready_history[0]) begin
             p_rx_open = 1'b0;
         end else if (link_rst_n && t_valid) begin
             t_halves = t_halves + 1;
@@ -1231,6 +1232,31 @@ module link_tb;
         end
     endtask
 
+    // Until the tile drives half n of a TLP that has more halves
+    task automatic wait_tile_half(int n);
+        int waited;
+        int index;
+        int total;
+        waited = 0;
+        index  = -1;
+        total  = 0;
+        while (waited < 4000) begin
+            @(posedge link_clk);
+            waited = waited + 1;
+            if (t_valid && t_sop) begin
+                index = 0;
+                total = (tlp_head(t_data[31:0]) + tlp_payload(t_data[31:0]) + 3) / 4;
+            end else if (t_valid && (index >= 0)) begin
+                index = index + 1;
+            end else begin
+                index = -1;
+            end
+            if ((index == n) && (total > n)) begin
+                return;
+            end
+        end
+    endtask
+
     task automatic pulse_core(int length);
         core_pin_n = 1'b0;
         core_fall_at.push_back($time);
@@ -1261,6 +1287,8 @@ module link_tb;
         join
     endtask
 
+    int pulse_count;
+
     task automatic run_event(string kind);
         int length;
         length = (rnd() % 3 == 0) ? rnd_range(MIN_RESET, 3 * MIN_RESET) : MIN_RESET;
@@ -1276,6 +1304,15 @@ module link_tb;
                     wait_tile_sending();
                 end
                 p_reset_request = 1'b1;
+            end
+            // The partner's ready low for one or two link cycles at a chosen
+            // half of a TLP from the tile
+            "tx_ready_pulse": begin
+                p_pulse         = 1'b1;
+                p_reset_length  = pulse_count % 2;
+                wait_tile_half((pulse_count / 2) % 9);
+                p_reset_request = 1'b1;
+                pulse_count     = pulse_count + 1;
             end
             // A core reset while the tile restarts its receive side
             "partner_core": begin

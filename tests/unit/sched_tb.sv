@@ -44,8 +44,12 @@ module sched_tb #(
     // ------------------------------------------------------------------------
     // Units under test
     // ------------------------------------------------------------------------
-    logic [19:0]    head_valid;
-    logic [5*116-1:0] head_info;
+    logic [4:0]     enq_valid;
+    logic [9:0]     enq_queue;
+    logic [34:0]    enq_slot;
+    logic [54:0]    enq_info;
+    wire  [19:0]    head_valid;
+    wire  [5*116-1:0] head_info;
     wire  [19:0]    head_pop;
 
     wire  [5*W-1:0]   gnt_entry;
@@ -73,7 +77,10 @@ module sched_tb #(
     wire  [34:0]    gnt_slot;
     wire  [14:0]    gnt_dbeats;
     wire  [4:0]     gnt_first;
+    wire  [4:0]     gnt_ur;
     wire  [24:0]    xbar_sel;
+    wire  [4:0]     end_drop;
+    wire  [4:0]     end_ur;
 
     logic [4:0]     bo_valid;
     logic [4:0]     bo_sop;
@@ -99,6 +106,19 @@ module sched_tb #(
     genvar gi;
     generate
         for (gi = 0; gi < 5; gi = gi + 1) begin : g_window
+            class_queue u_queue (
+                .clk        (clk),
+                .rst_n      (rst_n),
+                .scan_en    (1'b0),
+                .enq_valid  (enq_valid[gi]),
+                .enq_queue  (enq_queue[2*gi +: 2]),
+                .enq_slot   (enq_slot[7*gi +: 7]),
+                .enq_info   (enq_info[11*gi +: 11]),
+                .head_valid (head_valid[4*gi +: 4]),
+                .head_info  (head_info[116*gi +: 116]),
+                .head_pop   (head_pop[4*gi +: 4])
+            );
+
             order_window #(.W(W), .INPUT(gi)) u_window (
                 .clk         (clk),
                 .rst_n       (rst_n),
@@ -138,6 +158,7 @@ module sched_tb #(
         .tx_ok          (tx_ok),
         .tx_restart     (tx_restart),
         .txf_freed      (txf_freed),
+        .link_en        (4'hf),
         .up_rx_cr_valid (up_rx_cr_valid),
         .up_rx_cr_class (up_rx_cr_class),
         .up_rx_cr_data  (up_rx_cr_data),
@@ -146,7 +167,10 @@ module sched_tb #(
         .gnt_slot       (gnt_slot),
         .gnt_dbeats     (gnt_dbeats),
         .gnt_first      (gnt_first),
-        .xbar_sel       (xbar_sel)
+        .gnt_ur         (gnt_ur),
+        .xbar_sel       (xbar_sel),
+        .end_drop       (end_drop),
+        .end_ur         (end_ur)
     );
 
     xbar u_xbar (
@@ -201,13 +225,22 @@ module sched_tb #(
     int s_dcred   [5][SLOTS];
     int s_first   [5][SLOTS];
     int s_seq     [5][SLOTS];
+    int s_len     [5][SLOTS];
+    int s_hdr     [5][SLOTS];
     int s_free_at [5][SLOTS];
     int s_grant_at[5][SLOTS];
 
     int queue_buf  [5][4][SLOTS];  // class queues as rings of slots
     int queue_head [5][4];
     int queue_size [5][4];
+    int feed_buf   [5][SLOTS];      // TLPs on their way to the queues
+    int feed_head  [5];
+    int feed_size  [5];
+    int feed_now   [5];             // slot on the enqueue port, or -1
+    int waiting    [5][4];          // TLPs of a class not yet loaded
+    int last_enq   [5][4];
     int arrival     [5];
+    int fed         [5];            // arrival count of the queue unit
     int parity      [5];
 
     int loaded_np   [5];
@@ -254,11 +287,15 @@ module sched_tb #(
         s_dcred[i][slot]   = (len_dw + 3) / 4;
         s_first[i][slot]   = parity[i];
         s_seq[i][slot]     = arrival[i];
+        s_len[i][slot]     = len_dw;
+        s_hdr[i][slot]     = hdr_dw;
         s_grant_at[i][slot] = -1;
         parity[i]          = (parity[i] + dbeats) % 2;
         arrival[i]++;
-        queue_buf[i][cls][(queue_head[i][cls] + queue_size[i][cls]) % SLOTS] = slot;
-        queue_size[i][cls]++;
+        feed_buf[i][(feed_head[i] + feed_size[i]) % SLOTS] = slot;
+        feed_size[i]++;
+        waiting[i][cls]++;
+        last_enq[i][cls] = slot;
         return 1;
     endfunction
 
@@ -280,22 +317,52 @@ module sched_tb #(
     endfunction
 
     // ------------------------------------------------------------------------
-    // Queue heads and window loads
+    // Queue feed and window loads
     // ------------------------------------------------------------------------
-    function automatic logic [28:0] head_word(input int i, input int slot);
-        logic [28:0] word;
-        word[6:0]   = slot[6:0];
-        word[9:7]   = s_out[i][slot][2:0];
-        word[12:10] = s_dbeats[i][slot][2:0];
-        word[15:13] = s_entries[i][slot][2:0];
-        word[19:16] = s_dcred[i][slot][3:0];
-        word[20]    = s_first[i][slot][0];
-        word[28:21] = s_seq[i][slot][7:0];
-        return word;
-    endfunction
+    // The queue unit takes one TLP a cycle, as from the parser. A TLP driven
+    // at one edge is queued at the next.
+    task automatic drive_feed();
+        logic [4:0]  valid;
+        logic [9:0]  queue;
+        logic [34:0] slot_bus;
+        logic [54:0] info;
+        valid    = '0;
+        queue    = '0;
+        slot_bus = '0;
+        info     = '0;
+        for (int i = 0; i < 5; i++) begin
+            if (feed_now[i] >= 0) begin
+                int slot;
+                int cls;
+                slot = feed_now[i];
+                cls  = s_class[i][slot];
+                queue_buf[i][cls][(queue_head[i][cls] + queue_size[i][cls]) % SLOTS] = slot;
+                queue_size[i][cls]++;
+                fed[i]++;
+                feed_now[i] = -1;
+            end
+            if (feed_size[i] > 0) begin
+                int slot;
+                slot = feed_buf[i][feed_head[i]];
+                feed_head[i] = (feed_head[i] + 1) % SLOTS;
+                feed_size[i]--;
+                feed_now[i]           = slot;
+                valid[i]              = 1'b1;
+                queue[2*i +: 2]       = s_class[i][slot][1:0];
+                slot_bus[7*i +: 7]    = slot[6:0];
+                info[11*i +: 11]      = {s_first[i][slot][0], s_hdr[i][slot] == 4, s_len[i][slot][5:0], s_out[i][slot][2:0]};
+            end
+        end
+        enq_valid <= valid;
+        enq_queue <= queue;
+        enq_slot  <= slot_bus;
+        enq_info  <= info;
+    endtask
 
     // Checks that each load takes the oldest eligible head, and that a free
-    // entry never idles while an eligible head waits.
+    // entry never idles while an eligible head waits. NP and TCPL heads that
+    // both waited for 128 later arrivals go NP first. A P or CPL head never
+    // gets that old.
     task automatic check_loads();
         for (int i = 0; i < 5; i++) begin
             int popped;
@@ -304,7 +371,9 @@ module sched_tb #(
             int np_in;
             int tcpl_in;
             int all_in;
-            popped  = -1;
+            int old_heads;
+            popped    = -1;
+            old_heads = 0;
             np_in   = loaded_np[i] - cleared_np[i];
             tcpl_in = loaded_tcpl[i] - cleared_tcpl[i];
             all_in  = loaded_all[i] - cleared_all[i];
@@ -316,6 +385,8 @@ module sched_tb #(
                     tcpl_in++;
             end
             for (int q = 0; q < 4; q++) begin
+                if (head_valid[4*i+q] != (queue_size[i][q] > 0))
+                    fail($sformatf("input %0d queue %0d head valid %0d with %0d queued", i, q, head_valid[4*i+q], queue_size[i][q]));
                 if (head_pop[4*i+q]) begin
                     if (popped >= 0)
                         fail($sformatf("input %0d pops two queues", i));
@@ -325,15 +396,25 @@ module sched_tb #(
             oldest     = -1;
             oldest_seq = 0;
             for (int q = 0; q < 4; q++) begin
-                if (head_valid[4*i+q] && !(q == NP && np_in >= W-4) && !(q == TCPL && tcpl_in >= 2)) begin
+                if (queue_size[i][q] > 0) begin
                     int sq;
                     sq = s_seq[i][queue_buf[i][q][queue_head[i][q]]];
-                    if (oldest < 0 || sq < oldest_seq) begin
-                        oldest     = q;
-                        oldest_seq = sq;
+                    if (fed[i] - sq >= 128) begin
+                        if (q == P || q == CPL)
+                            fail($sformatf("input %0d queue %0d head at age %0d", i, q, fed[i] - sq));
+                        else if (!(q == NP && np_in >= W-4) && !(q == TCPL && tcpl_in >= 2))
+                            old_heads++;
+                    end
+                    if (!(q == NP && np_in >= W-4) && !(q == TCPL && tcpl_in >= 2)) begin
+                        if (oldest < 0 || sq < oldest_seq) begin
+                            oldest     = q;
+                            oldest_seq = sq;
+                        end
                     end
                 end
             end
+            if (old_heads == 2)
+                oldest = NP;
             checks++;
             if (popped >= 0 && popped != oldest)
                 fail($sformatf("input %0d loads queue %0d, oldest eligible is %0d", i, popped, oldest));
@@ -344,8 +425,11 @@ module sched_tb #(
             if (popped >= 0) begin
                 int slot;
                 slot = queue_buf[i][popped][queue_head[i][popped]];
+                if (head_info[116*i + 29*popped +: 7] != slot[6:0])
+                    fail($sformatf("input %0d queue %0d head slot %0d, expected %0d", i, popped, head_info[116*i + 29*popped +: 7], slot));
                 queue_head[i][popped] = (queue_head[i][popped] + 1) % SLOTS;
                 queue_size[i][popped]--;
+                waiting[i][popped]--;
                 if (s_state[i][slot] != QUEUED)
                     fail($sformatf("input %0d loads slot %0d in state %0d", i, slot, s_state[i][slot]));
                 s_state[i][slot] = WINDOW;
@@ -362,22 +446,6 @@ module sched_tb #(
                 end
             end
         end
-    endtask
-
-    // Heads registered as class_queue does; updated after traffic each edge
-    task automatic drive_heads();
-        logic [19:0]      valid;
-        logic [5*116-1:0] info;
-        valid = '0;
-        info  = '0;
-        for (int i = 0; i < 5; i++)
-            for (int q = 0; q < 4; q++)
-                if (queue_size[i][q] > 0) begin
-                    valid[4*i+q]              = 1'b1;
-                    info[116*i + 29*q +: 29]  = head_word(i, queue_buf[i][q][queue_head[i][q]]);
-                end
-        head_valid <= valid;
-        head_info  <= info;
     endtask
 
     // ------------------------------------------------------------------------
@@ -725,6 +793,8 @@ module sched_tb #(
 
     always @(negedge clk) begin
         if (rst_n) begin
+            if (gnt_ur != 0 || end_drop != 0 || end_ur != 0)
+                fail("a TLP is ended while every link is enabled and up");
             for (int i = 0; i < 5; i++)
                 if (gnt_valid[i])
                     check_grant(i, cycle);
@@ -772,8 +842,10 @@ module sched_tb #(
         int e;
         e = cycle + 1;
         if (!rst_n) begin
-            head_valid     <= '0;
-            head_info      <= '0;
+            enq_valid      <= '0;
+            enq_queue      <= '0;
+            enq_slot       <= '0;
+            enq_info       <= '0;
             fc_hdr_limit   <= '0;
             fc_data_limit  <= '0;
             txf_freed      <= '0;
@@ -791,7 +863,7 @@ module sched_tb #(
                 for (int i = 0; i < 5; i++)
                     if ($urandom_range(99) < traffic_rate && pending(i) < 100)
                         random_tlp(i);
-            drive_heads();
+            drive_feed();
             drive_partners(e);
             drive_buffers(e);
         end
@@ -810,7 +882,13 @@ module sched_tb #(
             for (int q = 0; q < 4; q++) begin
                 queue_head[i][q] = 0;
                 queue_size[i][q] = 0;
+                waiting[i][q]    = 0;
+                last_enq[i][q]   = -1;
             end
+            feed_head[i]    = 0;
+            feed_size[i]    = 0;
+            feed_now[i]     = -1;
+            fed[i]          = 0;
             arrival[i]      = 0;
             parity[i]       = 0;
             loaded_np[i]    = 0;
@@ -929,7 +1007,7 @@ module sched_tb #(
     endtask
 
     function automatic int last_slot(input int i, input int cls);
-        return queue_buf[i][cls][(queue_head[i][cls] + queue_size[i][cls] - 1) % SLOTS];
+        return last_enq[i][cls];
     endfunction
 
     // ------------------------------------------------------------------------
@@ -1190,9 +1268,9 @@ module sched_tb #(
         cpl_grants = 0;
         for (int t = 0; t < 600; t++) begin
             @(negedge clk);
-            if (queue_size[0][NP] < 4)
+            if (waiting[0][NP] < 4)
                 void'(enqueue(0, NP, 4, 0, 3));
-            if (queue_size[0][CPL] < 4)
+            if (waiting[0][CPL] < 4)
                 void'(enqueue(0, CPL, 4, 16, 3));
         end
         np_grants  = grants_by_class[0][NP];
@@ -1347,6 +1425,69 @@ module sched_tb #(
         wait_drained(100, "macro");
     endtask
 
+    // Single-beat posted requests, one a cycle while few wait
+    task automatic stream_posted(input int i, input int o, input int count);
+        int added;
+        added = 0;
+        while (added < count) begin
+            @(negedge clk);
+            if (feed_size[i] == 0 && waiting[i][P] < 8)
+                added += enqueue(i, P, o, 1, 3);
+        end
+    endtask
+
+    // Review A2: NP and TCPL heads held back by their window caps while 128
+    // or more later TLPs arrive still load in arrival order
+    task automatic test_arrival_age();
+        start("held heads and arrival order");
+        init_h[0][CPL] = 0;
+        init_d[0][CPL] = 0;
+        advertise();
+        return_delay = 6;
+        @(negedge clk);
+
+        // A tile completion waits behind its cap while 150 writes pass
+        for (int k = 0; k < 3; k++)
+            void'(enqueue(0, TCPL, 0, 0, 3));
+        stream_posted(0, 1, 150);
+        return_credits(0, CPL, 3, 0);
+        stream_posted(0, 1, 20);
+        wait_drained(600, "held tile completion");
+
+        // Held NP and TCPL heads, then a posted request and a completion
+        // queued behind a full window. Mod 256 the three heads compare in a
+        // circle and none would load.
+        start("held heads behind a full window");
+        init_h[0][CPL] = 0;
+        init_d[0][CPL] = 0;
+        init_h[2][P]   = 0;
+        init_d[2][P]   = 0;
+        init_h[4][NP]  = 0;
+        init_d[4][NP]  = 0;
+        advertise();
+        return_delay = 6;
+        @(negedge clk);
+        for (int k = 0; k < W - 3; k++)
+            void'(enqueue(0, NP, 4, 0, 3));
+        for (int k = 0; k < 3; k++)
+            void'(enqueue(0, TCPL, 0, 0, 3));
+        stream_posted(0, 1, 100);
+        for (int k = 0; k < 2; k++)
+            void'(enqueue(0, P, 2, 1, 3));
+        repeat (40) @(negedge clk);
+        if (loaded_all[0] - cleared_all[0] != W)
+            fail($sformatf("held heads: %0d window entries, expected %0d", loaded_all[0] - cleared_all[0], W));
+        for (int k = 0; k < 41; k++)
+            void'(enqueue(0, P, (k == 0) ? 2 : 1, 1, 3));
+        void'(enqueue(0, CPL, 3, 0, 3));
+        repeat (60) @(negedge clk);
+        return_credits(4, NP, W, 0);
+        return_credits(0, CPL, 3, 0);
+        repeat (40) @(negedge clk);
+        return_credits(2, P, 8, 8);
+        wait_drained(600, "held heads behind a full window");
+    endtask
+
     // ------------------------------------------------------------------------
     // Sequence
     // ------------------------------------------------------------------------
@@ -1379,6 +1520,8 @@ module sched_tb #(
             test_boundary();
         if (test == "all" || test == "macro")
             test_macro();
+        if (test == "all" || test == "arrival_age")
+            test_arrival_age();
 
         $display("%0d checks, %0d errors", checks, errors);
         if (errors == 0)
