@@ -68,16 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=uplink_to_link",
-      "+test=mixed +seed=1",
-      "+test=mixed +seed=2",
+      "+test=mixed +runs=2",
       "+test=config",
-      "+test=credits",
-      "+test=credits +seed=2",
+      "+test=credits +runs=2",
       "+test=reuse",
-      "+test=reset_core",
-      "+test=reset_core +seed=2",
+      "+test=reset_core +runs=2",
       "+test=reset_link",
-      "+test=partner_reset"
+      "+test=partner_reset",
+      "+test=tx_ready_pulse",
+      "+test=arrival_wrap",
+      "+test=link_down"
     ]
   },
   "spec": "doc/plan.rst",
