@@ -113,7 +113,7 @@ ci-floorplan:
 # needs most of the machine's memory, then the project's own layout checks.
 # The drc windows take most of its time, one core each.
 SIGNOFF_JOBS ?= 10
-signoff: synth layout final-files
+signoff: synth layout final-files handoff
 	mkdir -p $(BUILD)/signoff
 	status=0; \
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --record --out $(BUILD)/signoff/$(TOP) \
@@ -166,3 +166,6 @@ picture:
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/export $(BUILD)/equiv $(BUILD)/signoff
+
+# Hand-off views for the chip (after the other rules, for its second expansion)
+include handoff.mk
