@@ -9,7 +9,7 @@ include tools/tools.mk
 SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/tl_tile.toml
 
-.PHONY: all model bench floorplan place cts grt route finish layout ci ci-bench ci-place ci-equiv ci-early \
+.PHONY: all model bench floorplan place cts grt route eco finish layout ci ci-bench ci-place ci-equiv ci-early \
         ci-floorplan export-stage picture clean layout-report final-files signoff
 
 all: place
@@ -51,8 +51,17 @@ cts:
 grt:
 	$(PNR_CMD) $(PNR_FIXED) do-grt
 
+# The ECO stage times the routed tile with extracted parasitics and repairs
+# what misses; it writes the routed database that the final stage reads,
+# also when it finds nothing to fix (reports/.../eco.rpt says which)
 route:
-	$(PNR_CMD) $(PNR_FIXED) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(PNR_CMD) $(PNR_FIXED) do-5_2_route do-5_3_fillcell
+	$(MAKE) eco
+	$(PNR_CMD) $(PNR_FIXED) do-5_route.sdc
+
+eco:
+	$(PNR_CMD) $(PNR_FIXED) run RUN_SCRIPT=$(abspath flow/eco.tcl) RUN_LOG_NAME_STEM=5_4_eco
+	cat $(PNR_DIR)/reports/asap7/$(TOP)/base/eco.rpt
 
 finish:
 	$(PNR_CMD) $(PNR_FIXED) do-finish do-gds
