@@ -351,3 +351,19 @@ table.
        which fails on the RTL before the fix. The down-link unit bench, with
        two links down at once, which fails on a scheduler without the hold
        flag or without the crossbar mask.
+   * - A4
+     - Found after the review. The requirement is full scan, but the four
+       flip-flops of the two reset synchronizers clear asynchronously, have
+       no scan twin in the kit and were left off the chains. The extended
+       scan shift bench fails on the layout of the RTL before the fix, with
+       all four on no chain, and so does the floorplan check of its placed
+       design.
+     - medium
+     - The layout flow puts a multiplexer ahead of each one's D, whose
+       scan input the stitcher joins to a chain; each passes its state on
+       from QN as the scan twins do. clk_rst holds their clears off while
+       scan_mode is 1, so that a reset pin cannot disturb a shift. Each
+       first stage is followed on its chain by its second, and no chain ends
+       on a first stage.
+     - make scan-shift, with the reset pins toggled during shift; make
+       ci-floorplan; make equiv-place; the crossings check.

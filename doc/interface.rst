@@ -53,14 +53,17 @@ scan_mode and scan_en are 0 and scan_out is not specified.
 =============  ====  =====  ========  ====================================================
 Port           Dir   Width  Clock     Meaning
 =============  ====  =====  ========  ====================================================
-scan_mode      in    1      static    1 selects scan_clk for both clock trees and bypasses the reset synchronizers
+scan_mode      in    1      static    1 selects scan_clk for both clock trees, bypasses the reset synchronizers and holds their clears off
 scan_en        in    1      scan_clk  1 shifts the scan chains, and enables every clock gate
 scan_in        in    16     scan_clk  Serial input of chain n on bit n
 scan_out       out   16     scan_clk  Serial output of chain n on bit n
 =============  ====  =====  ========  ====================================================
 
 The 16 chains are balanced. Their lengths are given in the tl_tile
-Integration Notes, section 3.
+Integration Notes, section 3. Every flip-flop of the tile is on a chain, the
+four of the reset synchronizers included, and every chain element passes its
+state on inverted. While scan_mode and scan_en are 1, the reset pins do not
+change the contents of the chains.
 
 While scan_mode is 1 and scan_en is 0, as in the capture cycles of a scan
 test, the tile works as in functional mode with both clock trees on scan_clk,

@@ -60,7 +60,7 @@ Every SRAM, clock gate, clock multiplexer and synchronizer sits behind one of
 the wrappers data_ram, hdr_ram, clk_gate, clk_mux and sync_2ff. The flip-flops
 use a synchronous reset, because the kit has no scan flip-flop with an
 asynchronous clear. Only the two reset synchronizers in clk_rst clear
-asynchronously.
+asynchronously, and they reach the scan chains as section 8 describes.
 
 3 Memories and Slot Layout
 ==========================
@@ -629,6 +629,16 @@ synchronizers are bypassed, and every flip-flop is on one of 16 balanced
 chains from scan_in to scan_out. Chains may cross between the trees and run
 past macro pins. Each crossing between the trees has a lockup latch, and every
 clock gate takes scan_en on its test enable.
+
+The layout flow swaps every plain flip-flop for its scan twin, which passes
+its state on inverted from QN. The four flip-flops of the reset synchronizers
+clear asynchronously and have no scan twin, so the flow puts a multiplexer
+ahead of each one's D that takes the scan input while scan_en is 1. They pass
+on QN as well, so every chain element inverts. While scan_mode is 1 their
+clears are held off, and a reset pin cannot disturb them during shift. The
+first flip-flop of each synchronizer is followed on its chain by the second,
+and no chain ends on a first flip-flop. The reordering of the chains after
+the clock tree leaves these four in place.
 
 9 Resets
 ========

@@ -9,6 +9,8 @@
 # only find with the tree in place, so they are read again before repair.
 # SDC_FILE is unset by now; TL_SDC_FILE names the flow's constraints.
 
+source [file join [file dirname [info script]] scan_reorder.tcl]
+
 set ::clock_tree_built 1
 read_sdc $::env(TL_SDC_FILE)
 set_propagated_clock [all_clocks]

@@ -101,11 +101,43 @@ proc split_by {items sizes} {
 # Scan flops
 # ============================================================================
 
-set flops {}
-foreach inst [$block getInsts] {
-  if {[string match SDFH* [[$inst getMaster] getName]]} {
-    lappend flops [list $inst {*}[center $inst]]
+# A flop with an asynchronous clear has no scan twin. scan_swap.tcl put a
+# multiplexer named after it ahead of its D, whose B1 is its scan input and
+# whose A1 carries its data.
+proc scan_input {inst} {
+  if {[info exists ::mux_of($inst)]} {
+    return [$::mux_of($inst) findITerm B1]
   }
+  return [$inst findITerm SI]
+}
+
+proc data_net {inst} {
+  if {[info exists ::mux_of($inst)]} {
+    return [[$::mux_of($inst) findITerm A1] getNet]
+  }
+  return [[$inst findITerm D] getNet]
+}
+
+set flops {}
+set off_chain {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set master_name [$master getName]
+  if {[string match SDFH* $master_name]} {
+    lappend flops [list $inst {*}[center $inst]]
+  } elseif {[string match DFFASRHQN* $master_name]} {
+    set mux [$block findInst "[regsub {\$.*$} [$inst getName] {}]_scan_mux"]
+    if {$mux eq "NULL"} {
+      utl::error FLW 922 "No scan multiplexer ahead of [$inst getName]"
+    }
+    set ::mux_of($inst) $mux
+    lappend flops [list $inst {*}[center $inst]]
+  } elseif {[$master isSequential] && ![$master isBlock] && ![string match ICG* $master_name]} {
+    lappend off_chain "[$inst getName] ($master_name)"
+  }
+}
+if {[llength $off_chain] > 0} {
+  utl::error FLW 923 "Sequential cells without a scan input: [join $off_chain {, }]"
 }
 set flop_count [llength $flops]
 if {$flop_count < $::chain_count} {
@@ -125,9 +157,16 @@ set domains [lsort $domains]
 
 # A flop whose data comes from a flop of the other tree through a few gates
 # (buffers not counted) is a synchronizer's first stage or a crossing's
-# capture register, and no chain may end on one.
+# capture register, and no chain may end on one. So is a reset
+# synchronizer's first stage, a flop with a clear that loads a constant.
 proc first_stage {inst} {
-  set pending [list [[$inst findITerm D] getNet] 0]
+  if {[info exists ::mux_of($inst)]} {
+    set source [source_of [data_net $inst]]
+    if {[lindex $source 0] ne "inst" || [string match TIE* [[[lindex $source 1] getMaster] getName]]} {
+      return 1
+    }
+  }
+  set pending [list [data_net $inst] 0]
   while {[llength $pending] > 0} {
     lassign $pending net depth
     set pending [lrange $pending 2 end]
@@ -160,6 +199,28 @@ proc first_stage {inst} {
 }
 array set ::domain_of [array get domain]
 
+# A flop with a clear that takes its data from another follows it on the
+# chain, so that a reset synchronizer's first stage feeds its second alone
+proc keep_pairs {chain} {
+  foreach item $chain {
+    set inst [lindex $item 0]
+    if {![info exists ::mux_of($inst)]} {
+      continue
+    }
+    set source [source_of [data_net $inst]]
+    if {[lindex $source 0] ne "inst" || ![info exists ::mux_of([lindex $source 1])]} {
+      continue
+    }
+    set from [lsearch -exact -index 0 $chain $inst]
+    set rest [lreplace $chain $from $from]
+    set to [lsearch -exact -index 0 $rest [lindex $source 1]]
+    if {$to >= 0 && [lindex $rest $to 3] eq [lindex $item 3]} {
+      set chain [linsert $rest [expr {$to + 1}] $item]
+    }
+  }
+  return $chain
+}
+
 # ============================================================================
 # Chains: 16 regions of balanced count, four columns of four
 # ============================================================================
@@ -182,7 +243,7 @@ foreach column [split_by [lsort -integer -index 1 $flops] $column_sizes] {
       set members [lsearch -all -inline -exact -index 3 [lmap item $region {list {*}$item $domain([lindex $item 0])}] $root]
       lappend chain {*}[serpentine $members]
     }
-    lappend chains $chain
+    lappend chains [keep_pairs $chain]
     incr k
   }
 }
@@ -297,7 +358,7 @@ for {set k 0} {$k < $::chain_count} {incr k} {
       puts $report "$k\tlockup\t[$latch getName]"
       incr lockups
     }
-    [$inst findITerm SI] connect $net
+    [scan_input $inst] connect $net
     puts $report "$k\tflop\t[$inst getName]"
     set net [output_net $inst QN "scan_q_${k}_[$inst getId]"]
     set previous $inst
@@ -418,6 +479,6 @@ foreach item $items {
 }
 global_connect
 
-puts "scan_stitch: $flop_count flops in $::chain_count chains of [lindex $sizes end] to [lindex $sizes 0]"
+puts "scan_stitch: $flop_count flops in $::chain_count chains of [lindex $sizes end] to [lindex $sizes 0], [array size ::mux_of] of them with a clear"
 puts "scan_stitch: clock trees [join $domains {, }], $lockups lockup latches"
 puts "scan_stitch: scan enable tree of $buffers buffers in $level levels for [llength $se_loads] pins ([llength $inverted] inverted), [llength $old_buffers] repair cells removed"

@@ -16,6 +16,8 @@ module clk_rst (
 
     wire core_rst_sync_n;
     wire link_rst_sync_n;
+    wire core_rst_clear_n;
+    wire link_rst_clear_n;
 
     // Clock roots
     clk_mux u_core_clk_mux (
@@ -32,16 +34,30 @@ module clk_rst (
         .clk_out (link_clk_tree)
     );
 
+    // Synchronizer clears held off in scan mode. Their flops are on the scan
+    // chains, and a reset pin must not clear them while they shift.
+    OR2x2_ASAP7_75t_R u_core_clear_hold (
+        .A (core_rst_pin_n),
+        .B (scan_mode),
+        .Y (core_rst_clear_n)
+    );
+
+    OR2x2_ASAP7_75t_R u_link_clear_hold (
+        .A (link_rst_pin_n),
+        .B (scan_mode),
+        .Y (link_rst_clear_n)
+    );
+
     // Reset synchronizers
     rst_sync u_core_rst_sync (
         .clk       (core_clk_tree),
-        .rst_in_n  (core_rst_pin_n),
+        .rst_in_n  (core_rst_clear_n),
         .rst_out_n (core_rst_sync_n)
     );
 
     rst_sync u_link_rst_sync (
         .clk       (link_clk_tree),
-        .rst_in_n  (link_rst_pin_n),
+        .rst_in_n  (link_rst_clear_n),
         .rst_out_n (link_rst_sync_n)
     );
 

@@ -467,8 +467,29 @@ proc clock_root {net} {
   return $::root_of($key)
 }
 
+# A flop with an asynchronous clear takes its data through the scan
+# multiplexer ahead of D, on A1
+proc data_net {inst} {
+  set net [[$inst findITerm D] getNet]
+  if {[string match DFFASRHQN* [[$inst getMaster] getName]] && $net ne "NULL" && [$net getFirstOutput] ne "NULL"} {
+    set mux [[$net getFirstOutput] getInst]
+    if {[string match AO22* [[$mux getMaster] getName]]} {
+      return [[$mux findITerm A1] getNet]
+    }
+  }
+  return $net
+}
+
+# A reset synchronizer's first stage is a flop with a clear that loads a
+# constant
 proc crossing_capture {inst domain} {
-  set pending [list [[$inst findITerm D] getNet] 0]
+  if {[string match DFFASRHQN* [[$inst getMaster] getName]]} {
+    set source [source_of [data_net $inst]]
+    if {[lindex $source 0] ne "inst" || [string match TIE* [[[lindex $source 1] getMaster] getName]]} {
+      return 1
+    }
+  }
+  set pending [list [data_net $inst] 0]
   while {[llength $pending] > 0} {
     lassign $pending net depth
     set pending [lrange $pending 2 end]
@@ -499,8 +520,9 @@ proc crossing_capture {inst domain} {
   return 0
 }
 
-# Scan loads of a net through buffers and inverters: SI pins, lockup latch
-# inputs and scan_out ports
+# Scan loads of a net through buffers and inverters: SI pins, the scan
+# inputs (B1) of the multiplexers ahead of the flops with a clear, lockup
+# latch inputs and scan_out ports
 proc scan_loads {net} {
   set found {}
   set pending [list $net]
@@ -521,6 +543,12 @@ proc scan_loads {net} {
       set pin [[$iterm getMTerm] getName]
       if {[string match SDFH* $master] && $pin eq "SI"} {
         lappend found [list flop $inst]
+      } elseif {[string match AO22* $master] && $pin eq "B1"} {
+        foreach load [[[$inst findITerm Y] getNet] getITerms] {
+          if {[string match DFFASRHQN* [[[$load getInst] getMaster] getName]] && [[$load getMTerm] getName] eq "D"} {
+            lappend found [list flop [$load getInst]]
+          }
+        }
       } elseif {[string match DLL* $master] && $pin eq "D"} {
         lappend found [list latch $inst]
       } elseif {[regexp {^(BUF|INV|CKINV|HB)} $master]} {
@@ -531,13 +559,13 @@ proc scan_loads {net} {
   return $found
 }
 
-set flop_total 0
+set flops {}
 set excluded {}
 foreach inst $cells {
   set master [$inst getMaster]
   set name [$master getName]
-  if {[string match SDFH* $name]} {
-    incr flop_total
+  if {[regexp {^(SDFH|DFFASRHQN)} $name]} {
+    lappend flops $inst
   } elseif {[regexp {^(DFF|SDF|ASYNC)} $name]} {
     lappend excluded $inst
   }
@@ -617,27 +645,26 @@ if {$longest - $shortest > 1} {
   fail "chain lengths from $shortest to $longest are not balanced"
   set chain_ok 0
 }
+set flop_total [llength $flops]
 if {$seen != $flop_total} {
   fail "chains hold $seen of $flop_total scan flops"
   set chain_ok 0
 }
-foreach inst $excluded {
-  set master [$inst getMaster]
-  set async 0
-  foreach mterm [$master getMTerms] {
-    if {[regexp {^(RESETN|SETN|RN|SN)$} [$mterm getName]]} {
-      set async 1
+set missing 0
+foreach inst $flops {
+  if {![info exists visited($inst)]} {
+    if {$missing < 10} {
+      fail "flop [$inst getName] is on no chain"
     }
-  }
-  if {$async} {
-    puts "  kept off the chains: [$inst getName] ([$master getName], asynchronous clear)"
-  } else {
-    fail "flop [$inst getName] ([$master getName]) is neither a scan flop nor listed"
-    set chain_ok 0
+    incr missing
   }
 }
+foreach inst $excluded {
+  fail "flop [$inst getName] ([[$inst getMaster] getName]) has no scan input"
+  set chain_ok 0
+}
 if {$chain_ok} {
-  pass "16 chains of $shortest to $longest flops cover all $flop_total scan flops, [llength $excluded] flops kept off"
+  pass "16 chains of $shortest to $longest flops cover all $flop_total flops"
 }
 
 # ============================================================================

@@ -3,19 +3,24 @@
 // ----------------------------------------------------------------------------
 // Each flop of the kit's scan cell passes its inverted state on, so position
 // i of a chain holds the bit shifted in i + 1 edges before, inverted i times.
+// The reset pins toggle at random while the chains shift, which must not
+// change their contents.
 module scan_shift_tb;
 
     localparam int CHAINS = 16;
     localparam int PERIOD = 10;
+    localparam int CHECKS = 16;
 
     `include "scan_chains.svh"
 
-    logic        scan_clk  = 1'b0;
-    logic        scan_mode = 1'b1;
-    logic        scan_en   = 1'b1;
-    logic [15:0] scan_in   = '0;
+    logic        scan_clk   = 1'b0;
+    logic        scan_mode  = 1'b1;
+    logic        scan_en    = 1'b1;
+    logic [15:0] scan_in    = '0;
+    logic        core_rst_n = 1'b1;
+    logic        link_rst_n = 1'b1;
     wire  [15:0] scan_out;
-    int          errors    = 0;
+    int          errors     = 0;
     int          longest;
     int          shortest;
     bit          pattern [CHAINS][$];
@@ -24,8 +29,8 @@ module scan_shift_tb;
         .core_clk   (1'b0),
         .link_clk   (1'b0),
         .scan_clk   (scan_clk),
-        .core_rst_n (1'b1),
-        .link_rst_n (1'b1),
+        .core_rst_n (core_rst_n),
+        .link_rst_n (link_rst_n),
         .scan_mode  (scan_mode),
         .scan_en    (scan_en),
         .scan_in    (scan_in),
@@ -72,6 +77,8 @@ module scan_shift_tb;
                 scan_in[chain] = $urandom_range(0, 1);
                 pattern[chain].push_back(scan_in[chain]);
             end
+            core_rst_n = $urandom_range(0, 1);
+            link_rst_n = $urandom_range(0, 1);
         end
         @(posedge scan_clk);
         #1;
@@ -85,10 +92,33 @@ module scan_shift_tb;
             shortest = (CHAIN_LENGTH[chain] < shortest) ? CHAIN_LENGTH[chain] : shortest;
         end
 
-        // Load every chain, check each flop, then unload through scan_out
+        // Sixteen balanced chains
+        if (longest - shortest > 1) begin
+            $display("chain lengths %0d to %0d are not balanced", shortest, longest);
+            errors++;
+        end
+
+        // Reset synchronizer flops on the chains
+        for (int flop = 0; flop < RESET_FLOPS; flop++) begin
+            if (RESET_FLOP_CHAIN[flop] < 0) begin
+                $display("%s is on no chain", RESET_FLOP_NAME[flop]);
+                errors++;
+            end else begin
+                $display("scan shift: %s at chain %0d position %0d of %0d", RESET_FLOP_NAME[flop],
+                         RESET_FLOP_CHAIN[flop], RESET_FLOP_POSITION[flop],
+                         CHAIN_LENGTH[RESET_FLOP_CHAIN[flop]]);
+            end
+        end
+
+        // Load every chain, check each flop, then unload through scan_out.
+        // Two flops whose places are swapped hold equal bits at one check
+        // half the time, so every flop is checked on CHECKS edges in a row.
         shift(longest, 1'b0);
-        check_loaded();
-        shift(longest + 2, 1'b1);
+        for (int check = 0; check < CHECKS; check++) begin
+            check_loaded();
+            shift(1, 1'b1);
+        end
+        shift(longest + 2 - CHECKS, 1'b1);
 
         if (errors == 0) begin
             $display("scan shift: %0d chains, %0d to %0d flops, PASS", CHAINS, shortest, longest);
