@@ -106,10 +106,11 @@ export POST_CTS_TCL           = $(TL_FLOW_DIR)/post_cts.tcl
 
 # Skew is held to 30 ps, under the 80 ps target with room for routing. The
 # tree is built of SLVT buffers alone, which took the insertion delay from
-# about 450 to 370 ps at placement against LVT ones. A register clock slew of
-# 55 ps at SS stays under the 60 ps limit at TT.
+# about 450 to 370 ps at placement against LVT ones. The clock slew limit of
+# 60 ps applies at TT, where cells are about a quarter faster than at SS, so
+# the tree aims at 70 ps at SS; at 55 ps it took more levels.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
-                                -max_skew 30 -max_slew 55 -no_inverters \
+                                -max_skew 30 -max_slew 70 -no_inverters \
                                 -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                                            BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 

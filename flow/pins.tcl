@@ -59,4 +59,13 @@ set_io_pin_constraint -pin_names core_clk \
   -region [format "top:%.3f-%.3f" [expr {$centre - 1.0}] [expr {$centre + 1.0}]]
 
 # Test and static pins: west edge
-set_io_pin_constraint -pin_names [ports scan_* core_rst_n link_rst_n tile_id*] -region left:*
+# scan_clk at the middle of the west edge, as far from the core_clk
+# multiplexer at the north edge as from the link_clk one at the south edge,
+# so that the two trees start alike in shift
+set core_ly  [expr {double([$core yMin]) / $dbu}]
+set core_uy  [expr {double([$core yMax]) / $dbu}]
+set middle_y [expr {($core_ly + $core_uy) / 2.0}]
+set_io_pin_constraint -pin_names scan_clk \
+  -region [format "left:%.3f-%.3f" [expr {$middle_y - 1.0}] [expr {$middle_y + 1.0}]]
+set_io_pin_constraint -pin_names [ports scan_in* scan_out* scan_en scan_mode core_rst_n link_rst_n tile_id*] \
+  -region left:*

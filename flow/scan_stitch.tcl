@@ -153,7 +153,21 @@ foreach item $flops {
     lappend domains $root
   }
 }
-set domains [lsort $domains]
+# Each chain runs from the tree with the fewest flops to the one with the
+# most. The scan ports' budgets count from the mean clock arrival, which the
+# larger tree sets, so a chain that ended on the other tree needed hold
+# padding at scan_out wherever the two trees' arrivals differ in shift.
+set counted {}
+foreach root $domains {
+  set count 0
+  foreach item $flops {
+    if {$domain([lindex $item 0]) eq $root} {
+      incr count
+    }
+  }
+  lappend counted [list $root $count]
+}
+set domains [lmap entry [lsort -integer -index 1 [lsort -index 0 $counted]] {lindex $entry 0}]
 
 # A flop whose data comes from a flop of the other tree through a few gates
 # (buffers not counted) is a synchronizer's first stage or a crossing's

@@ -93,20 +93,22 @@ def main():
     print("1 Clock trees")
     print()
     print(f"Latest arrival over every sink, macro clock pins included, from the clock pin "
-          f"(port) and from the tree's root multiplexer (insertion), with derates, in ps. "
-          f"The insertion and the skew are held to {INSERTION_PS:.0f} and {SKEW_PS:.0f}.")
+          f"(insertion) and from the tree's root multiplexer (root), and the multiplexer "
+          f"output's own arrival (mux), with derates, in ps. The insertion and the skew "
+          f"are held to {INSERTION_PS:.0f} and {SKEW_PS:.0f}. The insertion target counts "
+          f"from core_clk and link_clk, so it is judged in func; shift counts from scan_clk.")
     print()
-    print(f"{'mode':6} {'corner':6} {'tree':9} {'sinks':>6} {'port':>7} {'root':>6} {'insertion':>10} "
+    print(f"{'mode':6} {'corner':6} {'tree':9} {'sinks':>6} {'insertion':>10} {'mux':>6} {'root':>6} "
           f"{'first':>7} {'skew':>6} {'macro':>7}")
     for (mode, corner), (rows, trees, unclocked, hold, vts) in sessions.items():
         for name in TREES:
             tree = trees[name]
             macro = f"{tree['macro']:7.1f}" if tree["macro"] is not None else "      -"
-            insertion = tree["insertion"] - tree["root"]
-            print(f"{mode:6} {CORNERS[corner]:6} {name:9} {tree['sinks']:6d} {tree['insertion']:7.1f} "
-                  f"{tree['root']:6.1f} {insertion:10.1f} {tree['first']:7.1f} {tree['skew']:6.1f} {macro}")
-            if insertion > INSERTION_PS:
-                misses.append(f"insertion {name} {mode} {CORNERS[corner]} {insertion:.1f} ps")
+            from_root = tree["insertion"] - tree["root"]
+            print(f"{mode:6} {CORNERS[corner]:6} {name:9} {tree['sinks']:6d} {tree['insertion']:10.1f} "
+                  f"{tree['root']:6.1f} {from_root:6.1f} {tree['first']:7.1f} {tree['skew']:6.1f} {macro}")
+            if mode == "func" and tree["insertion"] > INSERTION_PS:
+                misses.append(f"insertion {name} {mode} {CORNERS[corner]} {tree['insertion']:.1f} ps")
             if tree["skew"] > SKEW_PS:
                 misses.append(f"skew {name} {mode} {CORNERS[corner]} {tree['skew']:.1f} ps")
         if unclocked:

@@ -113,9 +113,15 @@ reason = "tile_id is strapped, and stable while core_rst_n is low and after"
 # Ports without a budget in the limits
 # ============================================================================
 
-# Clocks, resets, tile_id and the tester pins have no functional-mode entry
-# in the limits, so their driver and load are given here at the link and
-# uplink values. Their paths are bounded by set_max_delay in the SDC.
+# The chip's clock tree hands over at each clock pin through a clock buffer
+[[timing.port]]
+name    = "*_clk"
+driver  = "BUFx12f_ASAP7_75t_SL"
+load_ff = 5
+
+# Resets, tile_id and the tester pins have no functional-mode entry in the
+# limits, so their driver and load are given here at the link and uplink
+# values. Their paths are bounded by set_max_delay in the SDC.
 [[timing.port]]
 name    = "*"
 modes   = ["func"]
