@@ -41,10 +41,10 @@ foreach tree {core link} {
 # three levels, and every other branch was padded to match it. A gate of more
 # than gate_fanout registers is therefore copied, one copy for each group of
 # nearby registers, on the same clock, enable and test enable. Each gate
-# moves to the centre of its registers and takes a stronger cell. The
+# moves to the centre of its registers and takes a stronger SLVT cell. The
 # tree step legalizes them.
 set gate_fanout 32
-set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_R]
+set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 
 proc center_of {inst} {
   set box [$inst getBBox]
