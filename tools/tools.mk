@@ -131,7 +131,7 @@ scan-shift: $(GATE_CELLS)
 	mkdir -p $(SCAN_DIR)
 	python3 scripts/scan_chains_svh.py $(SCAN_CHAINS) $(SCAN_DIR)/scan_chains.svh
 	$(POPPY) sim --top scan_shift_tb --seed 1 --threads $(THREADS) -I $(SCAN_DIR) -nospecify \
-	    $(GATE_CELLS) $(KIT_CELLS) $(SIM_MODELS) $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
+	    $(GATE_CELLS) $(KIT_CELLS) $(SIM_MODELS) tests/scan/clock_gate_cells.v $(SCAN_NETLIST) tests/scan/scan_shift_tb.sv \
 	    > $(SCAN_DIR)/scan_shift.log 2>&1 || (tail -30 $(SCAN_DIR)/scan_shift.log; exit 1)
 	grep "scan shift:" $(SCAN_DIR)/scan_shift.log
 
