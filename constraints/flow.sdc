@@ -19,25 +19,33 @@ set_clock_uncertainty -hold  10  [get_clocks scan_clk]
 set_clock_groups -physically_exclusive -group [get_clocks scan_clk] \
     -group [get_clocks {core_clk link_clk}]
 
-# The tester pins carry their shift budgets here in place of func.sdc's bound
-# without a hold check, so that the repair also pads the first flop of each
-# chain and the path to each scan_out for hold.
-set tester_in  [get_ports scan_in[*]]
-set tester_out [get_ports scan_out[*]]
-unset_path_exceptions -from $tester_in
-unset_path_exceptions -to $tester_out
+# In shift the tester drives and samples every port but the clocks, as
+# shift.sdc has it; scan_en and scan_mode are held there, and scan_mode
+# selects the clocks, so they stay without delays. The scan ports carry
+# their shift budgets here in place of func.sdc's bound without a hold
+# check. Every other port keeps its functional budget or bound for setup
+# and gets the tester's hold budget beside it, so that the repair also pads
+# the port registers and the resets' removal for hold in shift.
+set scan_in  [get_ports scan_in[*]]
+set scan_out [get_ports scan_out[*]]
+unset_path_exceptions -from $scan_in
+unset_path_exceptions -to $scan_out
 
 set outside [at_mean_arrival scan_clk]
-set_input_delay  {*}$outside -max 4000 $tester_in
-set_input_delay  {*}$outside -min 0    $tester_in
-set_output_delay {*}$outside -max 4000 $tester_out
-set_output_delay {*}$outside -min 0    $tester_out
+set_input_delay  {*}$outside -max 4000 $scan_in
+set_input_delay  {*}$outside -min 0    $scan_in
+set_output_delay {*}$outside -max 4000 $scan_out
+set_output_delay {*}$outside -min 0    $scan_out
 
-# In shift the tester drives the reset pins too, and they reach the reset
-# synchronizers through the bypass. Their removal is padded against scan_clk;
-# the bound of func.sdc stays, and tile_id stays without a hold check.
+set tester_in  [get_ports -filter "direction == input" *]
+set tester_in  [delete_from_list $tester_in \
+    [get_ports {core_clk link_clk scan_clk scan_en scan_mode scan_in[*] tile_id[*]}]]
+set tester_out [delete_from_list [all_outputs] $scan_out]
+set_input_delay  {*}$outside -min 0 -add_delay $tester_in
+set_output_delay {*}$outside -min 0 -add_delay $tester_out
+
+# The bound of func.sdc on the resets stays for setup, and tile_id, which is
+# strapped, stays without a hold check
 set static_in [get_ports {core_rst_n link_rst_n tile_id[*]}]
-set resets    [get_ports {core_rst_n link_rst_n}]
 unset_path_exceptions -hold -from $static_in
 set_false_path -hold -from [get_ports tile_id[*]]
-set_input_delay {*}$outside -min 0 $resets
