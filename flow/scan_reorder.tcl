@@ -13,6 +13,13 @@
 set block [ord::get_db_block]
 set chain_report $::env(REPORTS_DIR)/scan_chains.txt
 
+# The chains as stitched, also when the tree step runs again from the placed
+# database, whose chains are still in stitched order
+set placed_report $::env(REPORTS_DIR)/scan_chains_placed.txt
+if {![file exists $placed_report]} {
+  file copy $chain_report $placed_report
+}
+
 proc center {inst} {
   set box [$inst getBBox]
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
@@ -116,7 +123,7 @@ proc remove_unloaded {net} {
 # Chains as stitched
 # ============================================================================
 
-set file [open $chain_report]
+set file [open $placed_report]
 set lines [split [string trim [read $file]] "\n"]
 close $file
 

@@ -324,6 +324,8 @@ proc remove_unloaded {inst} {
 }
 
 set lockups 0
+# The order as stitched; the reordering after the tree keeps a copy of it
+file delete -force $::env(REPORTS_DIR)/scan_chains_placed.txt
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 for {set k 0} {$k < $::chain_count} {incr k} {
   set chain $chain_of_pin($k)
