@@ -10,7 +10,7 @@ SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/tl_tile.toml
 
 .PHONY: all model bench floorplan place cts grt route eco finish layout ci ci-bench ci-place ci-equiv ci-early \
-        ci-floorplan export-stage picture clean layout-report final-files signoff
+        ci-floorplan export-stage picture floorplan-picture clean layout-report final-files signoff
 
 all: place
 
@@ -172,6 +172,14 @@ picture:
 	    PICTURE_PNG=$(abspath $(EXPORT_DIR))/$(STAGE).png \
 	    PICTURE_RESOLUTION=0.25
 	magick $(EXPORT_DIR)/$(STAGE).png -resize 50% -colors 32 doc/layout_$(STAGE).png
+
+# Floorplan picture of the routed tile: macros named by input, cells coloured
+# by unit, no wiring
+FLOORPLAN_PNG  ?= doc/layout_floorplan.png
+FLOORPLAN_LEFS  = $(foreach vt,R L SL,$(KIT_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                  $(KIT_DIR)/lef/fakeram7_256x256.lef $(KIT_DIR)/lef/fakeregfile_128x64.lef
+floorplan-picture:
+	python3 scripts/floorplan_picture.py $(PNR_RESULTS)/6_final.def $(FLOORPLAN_PNG) $(FLOORPLAN_LEFS)
 
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/pnr $(BUILD)/export $(BUILD)/equiv $(BUILD)/signoff
