@@ -309,7 +309,9 @@ table.
        the partner, and the minimum low stays one link cycle. At synthesis
        the gate adds 35 ps to a path with 451 ps of slack.
      - +test=tx_ready_pulse, ready low for 1 and 2 link cycles at each half
-       of a TLP. The link unit bench, test tx_ready_pulse, whose partner now
+       of a TLP, and +test=partner_reset, whose one-cycle lows also fail on
+       the RTL before the fix once the partner takes a half only with its
+       ready high. The link unit bench, test tx_ready_pulse, whose partner now
        takes a half only at an edge that ends a cycle with its ready high.
        The RTL before the fix fails it, and test partner, at every clock
        phase.
@@ -347,7 +349,8 @@ table.
        to its own input port on the diagonal, and buf_ctrl turns its header
        into the UR completion. The first such grant comes 2 edges after the
        link goes down (tl_tile Specification, section 5.5).
-     - +test=link_down, with the partner gone and with link_en cleared,
+     - +test=link_down, with the partner of each link gone in turn and
+       with link_en cleared,
        which fails on the RTL before the fix. The down-link unit bench, with
        two links down at once, which fails on a scheduler without the hold
        flag or without the crossbar mask.
@@ -367,3 +370,15 @@ table.
        on a first stage.
      - make scan-shift, with the reset pins toggled during shift; make
        ci-floorplan; make equiv-place; the crossings check.
+   * - A5
+     - Found after the review, by a probe at the ports. With link0 down,
+       the requests held for it were never answered. The turn of the down
+       links was compared as turn + 1 == K in 32 bits, so after link3 it
+       read 4 and link0's turn never came; once four reads for link0 filled
+       the window's non-posted share, every non-posted request of that
+       input stopped.
+     - high
+     - The next turn is formed in two bits, so that it wraps from link3 to
+       link0.
+     - +test=link_down, which now takes every link down in turn and fails
+       on the RTL before the fix with 8 reads for link0 unanswered.

@@ -327,7 +327,11 @@ module sched #(
     reg  [1:0]      turn;                   // down link whose requests are answered
     wire [3:0]      down_next;
     wire [3:0]      turn_next;
+    wire [1:0]      turn_after;
     wire [4:0]      last_ended = {1'b0, down_last};
+
+    // The turn after this one wraps from link3 to link0
+    assign turn_after = turn + 2'd1;
 
     genvar q;
     generate
@@ -341,7 +345,7 @@ module sched #(
             end
 
             assign down_next[q] = ~link_en[q] | down_count[q][12];
-            assign turn_next[q] = (turn + 2'd1 == q);
+            assign turn_next[q] = (turn_after == q);
         end
     endgenerate
 
