@@ -489,6 +489,13 @@ At the first placement at W = 8 the standard cells take 34,475 um2 at
 scan-flop size, so the limit is about 3,450 um2. The budget by cause is kept,
 and the difference of about 1,450 um2 is further reserve.
 
+The scan-chain budget holds only because the chains are put in order by
+clock leaf after the tree (section 11). Stitched by location before the
+tree, 46,281 of 69,256 neighbours on the chains hung on different branches,
+and their padding took 2,186 um2. The macro-pin budget holds with the clock
+gates copied near their registers, which leaves the macros' registers on
+short branches beside them.
+
 6.7 Outline
 -----------
 
@@ -837,22 +844,31 @@ north edge, 10 um clear of the corners. Its receive ports, up_rx_ready and
 the credits that the tile returns on up_tx_cr take the west half, its
 transmit ports and the fabric's credits on up_rx_cr the east half, and
 core_clk sits at the centre. The test, static and reset pins take M4 and M6
-on the west edge. The die leaves a margin of eight rows around the core for
-the pins' wiring. Signals route on M2 to M7, since M1 holds the cells' pins
+on the west edge, with scan_clk at its middle. The die leaves a margin of
+eight rows around the core for the pins' wiring. Signals route on M2 to M7, since M1 holds the cells' pins
 and rails, and M8 and M9 carry only power.
 
 11 Clock Trees and Hold
 =======================
 
-Each tree is built from its root multiplexer with a skew target of 80 ps and
-an insertion target of 350 ps, counted over every sink including the macro
-clock pins. The tree builder holds skew to 30 ps, with room for routing, and
-uses SLVT buffers of sizes 4 to 16, which at placement gave about 370 ps of
-insertion against 450 ps with LVT buffers. The core_clk pin is on the north
-edge and the multiplexers stand near the middle of their sinks, so the trunk
-from each clock pin to its multiplexer comes ahead of the tree. It takes
-about 105 ps at SS, and the layout report gives the arrival from the pin
-beside the insertion from the multiplexer.
+Each tree has a skew target of 80 ps and an insertion target of 350 ps,
+counted from its clock pin (core_clk or link_clk), where the clock is
+defined and the chip's tree hands over, to every sink, the macro clock pins
+included. The chip drives each clock pin through a clock buffer (BUFx12f in
+the constraints). Each clock multiplexer stands beside its pin as one
+AO22x2 SLVT cell that no step copies or resizes, so that the tree starts 25
+ps after the pin at SS. The tree builder uses SLVT buffers of sizes 4 to 16
+and aims at a register clock slew of 70 ps at SS, since the 60 ps limit
+applies at TT, where the cells are about a quarter faster.
+
+Most registers sit behind clock gates. Before the tree is built, each gate
+moves to the centre of its registers and takes ICGx3, and a gate of more
+than 32 registers is copied, one copy on the same clock, enable and test
+enable for each group of nearby registers. A gate of a TX FIFO entry or a
+crossbar word clocks 265 to 384 registers spread over up to 250 um, and
+without copies the tree below it took three levels, to which every other
+branch was padded. The layout report gives the arrival from the pin and
+from the multiplexer output at SS, TT and FF.
 
 The macros' timing views are typical only, so their 50 ps input hold applies
 at FF too, where the clock-to-output of a register beside the pin is only 45
@@ -868,7 +884,15 @@ cells, which take about a quarter of the area of a buffer. The hold report
 shows what this costs against the macro-pin budget.
 
 In shift, the two trees hang off scan_clk with different insertion delays,
-which the lockup latches at the chain crossings absorb. The hold report gives
+which the lockup latches at the chain crossings absorb. scan_clk enters at
+the middle of the west edge, about equally far from both multiplexers. The
+chains are stitched by location after placement, when the tree does not
+exist yet, and most neighbours then hung on different branches of the tree
+and needed hold padding. After the tree, each run of a chain between lockup
+latches is put in order again, leaf net by leaf net, keeping its ends, so
+that neighbours share a clock leaf. Each chain runs from the link tree to
+the core tree, whose arrival lies nearest the mean arrival that the scan
+port budgets count from. The hold report gives
 the count and area of inserted hold buffers by cause (domain crossing, macro
 pin, scan chain) for each corner and mode, against the budget of section 6.6.
 

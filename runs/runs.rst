@@ -33,9 +33,25 @@ Run   Stage reached      W      Cells        core_clk WNS    link_clk   TNS (ps)
                                                                                     only
 10    routed, sign-off   8      158,208      +48.7 (sign-   met        0           met,  33 tracks  41,061
                                              off, both)                             both
+T1    routed (trial)     8      158,208      +51.6 (flow    met        \-          met,  not kept   not kept
+                                             report)                                func
+T2    routed (trial)     8      158,208      +46.7          met        \-          met   not kept   40,028
+T3    routed (trial)     8      158,208      +1.0           met        \-          met   not kept   not kept
+T4    routed (trial)     8      158,208      -50.5 at       met        \-          met   not kept   not kept
+                                             scan_out
+T5    routed (trial)     8      158,208      -139.6 at      met        \-          met   not kept   not kept
+                                             scan_out
+11    routed             8      163,580      +45.1          met        0           func  not kept   39,810
+                                                                                    only
+12    routed             8      163,580      +11.5          met        0           met,  not kept   39,893
+                                                                                    both
+13    routed, partial    8      163,610      +6.6 (flow     met        0           met,  not kept   39,739
+      sign-off                               report)                                both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
-Detailed routing ended with no violation in runs 7 to 10. In run 10's
+Detailed routing ended with no violation in runs 7 to 13. Trials T1 to T7
+took the RTL of run 10 and the flow changes of their record; T6 and T7 were
+stopped after the clock tree. In run 10's
 sign-off run, drc found no marker beyond the rules that stock blocks break,
 in 267 of the die's 1,333 windows.
 
@@ -49,6 +65,8 @@ Runs   Record                               Decision
 5, 6   Placement timing closed              credit flag update, link read stage
 7, 8   First routed tile and sign-off run   SLVT tree, macro pins balanced, store shift
 9, 10  Supply mesh and shift hold           2 um mesh at 6 um, scan and reset hold in the flow
+T1-12  Insertion from the clock pins        multiplexers at the pins, gate copies, chains
+                                            reordered by leaf, tester hold in the flow
 =====  ===================================  ==========================================
 
 Run 6 is the placement of the continuous integration at commit a5a9737,
