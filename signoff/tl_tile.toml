@@ -127,3 +127,17 @@ name    = "*"
 modes   = ["func"]
 driver  = "BUFx2_ASAP7_75t_R"
 load_ff = 5
+
+# ============================================================================
+# Hand-off views
+# ============================================================================
+
+# make handoff builds them from the routed tile; the committed ones must equal
+# a fresh build
+[[rebuilt]]
+committed = "lef/tl_tile.lef"
+built     = "build/handoff/lef/tl_tile.lef"
+
+[[rebuilt]]
+committed = "lib/tl_tile_*.lib"
+built     = "build/handoff/lib/tl_tile_*.lib"
