@@ -48,8 +48,9 @@ set_timing_derate -late  1.10 -cell_delay $macro_cells
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 5 [all_outputs]
 
-# The chip's clock tree hands over at each clock pin through a clock buffer
-set_driving_cell -lib_cell BUFx12f_ASAP7_75t_SL -pin Y [get_ports {core_clk link_clk}]
+# The chip's clock tree hands over at each clock pin through a buffer of the
+# largest mid-size drive
+set_driving_cell -lib_cell BUFx8_ASAP7_75t_SL -pin Y [get_ports {core_clk link_clk}]
 
 # ============================================================================
 # Uplink, north edge (core_clk)

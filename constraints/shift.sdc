@@ -44,9 +44,6 @@ set_timing_derate -late  1.10 -cell_delay $macro_cells
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
 
-# The tester's clock reaches the tile through the chip's clock buffers
-set_driving_cell -lib_cell BUFx12f_ASAP7_75t_SL -pin Y [get_ports scan_clk]
-
 # ============================================================================
 # Tester pins (scan_clk)
 # ============================================================================

@@ -82,12 +82,12 @@ inside the earliest and latest arrival of the table (section 9).
 
 .. include:: integration_clocks.rst
 
-The sign-off constraints drive each clock pin from a BUFx12f_ASAP7_75t_SL,
-the chip's last clock buffer, and every other input from a BUFx2_ASAP7_75t_R.
+The sign-off constraints drive core_clk and link_clk from a
+BUFx8_ASAP7_75t_SL, the largest mid-size drive that sign-off accepts for a
+port, and every other input, scan_clk included, from a BUFx2_ASAP7_75t_R.
 The transitions in the table above follow from that, and the chip must
 deliver each clock at least as fast. A slower edge adds latency, which the
-Liberty views give (at SS, 7 ps more on core_clk at 40 ps than at 0 ps), and
-the tile's clock slew must then be checked again.
+Liberty views give, and the tile's clock slew must then be checked again.
 
 5 Port Budgets
 ==============

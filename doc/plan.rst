@@ -854,10 +854,10 @@ and rails, and M8 and M9 carry only power.
 Each tree has a skew target of 80 ps and an insertion target of 350 ps,
 counted from its clock pin (core_clk or link_clk), where the clock is
 defined and the chip's tree hands over, to every sink, the macro clock pins
-included. The chip drives each clock pin through a clock buffer (BUFx12f in
-the constraints). Each clock multiplexer stands beside its pin as one
-AO22x2 SLVT cell that no step copies or resizes, so that the tree starts 25
-ps after the pin at SS. The tree builder uses SLVT buffers of sizes 4 to 16
+included. The chip drives each functional clock pin through a buffer
+(BUFx8 SLVT in the constraints, the largest mid-size drive). Each clock
+multiplexer stands beside its pin as one AO22x2 SLVT cell that no step
+copies or resizes, so that the tree starts 25 ps after the pin at SS. The tree builder uses SLVT buffers of sizes 4 to 16
 and aims at a register clock slew of 70 ps at SS, since the 60 ps limit
 applies at TT, where the cells are about a quarter faster.
 

@@ -113,10 +113,18 @@ reason = "tile_id is strapped, and stable while core_rst_n is low and after"
 # Ports without a budget in the limits
 # ============================================================================
 
-# The chip's clock tree hands over at each clock pin through a clock buffer
+# The chip's clock tree hands over at each functional clock pin through a
+# buffer of the largest mid-size drive
 [[timing.port]]
-name    = "*_clk"
-driver  = "BUFx12f_ASAP7_75t_SL"
+name    = "core_clk"
+modes   = ["func"]
+driver  = "BUFx8_ASAP7_75t_SL"
+load_ff = 5
+
+[[timing.port]]
+name    = "link_clk"
+modes   = ["func"]
+driver  = "BUFx8_ASAP7_75t_SL"
 load_ff = 5
 
 # Resets, tile_id and the tester pins have no functional-mode entry in the
