@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. clock_insertion.rst    Trials T1 to T7 and run 11, insertion from the pins
+.. clock_insertion.rst    Trials T1 to T7 and runs 11 to 14, clock insertion
 .. ----------------------------------------------------------------------------
 
-=====================================================
-Insertion delay from the clock pins (T1 to T7, run 11)
-=====================================================
+============================================================
+Insertion delay from the clock pins (T1 to T7, runs 11 to 14)
+============================================================
 
 1 Runs
 ======
@@ -17,8 +17,8 @@ of the tree's root multiplexer. Trials T1 to T7 took the RTL of run 10
 buffer, and changed the flow from the placement or the clock tree on, one
 set of causes at a time. Run 11 is the whole flow at commit 3ccc099 with
 the RTL fixes of the architecture review and the reset synchronizers on the
-chains, with the clock gate cell of T4 (see section 4). All were made on
-eight threads. The figures below come from the project's layout report at
+chains, with the clock gate cell of T4 (see section 4); runs 12 to 14
+follow from it (sections 4 and 5). All were made on eight threads. The figures below come from the project's layout report at
 SS in func unless a column says otherwise.
 
 2 Where the time went
@@ -131,8 +131,8 @@ down-link logic then found requests held for a down link0 never answered
 917deff with that fix. It placed nearer to T4, with a latency estimate of
 318 to 362 ps after the tree.
 
-5 Results of runs 12 and 13
-===========================
+5 Results of runs 12 to 14
+==========================
 
 The figures of the project's layout report are listed in the following
 table, at SS unless the column says otherwise.
@@ -145,16 +145,26 @@ Run    core_clk        link_clk        Skew core /  Hold func    Hold buffer  Sc
                                                     +16.2, +8.3
 13     373.4           329.6           51.6 / 46.7  +16.3,       1,043.3      81.1         206.0
                                                     +16.6, +5.8
+14     378.4           326.2           56.6 / 44.5  +22.3,       1,250.5      140.6        265.9
+                                                    +14.9, +3.8
 =====  ==============  ==============  ===========  ===========  ===========  ===========  ===========
 
 At TT and FF run 13's core_clk insertion is 294.5 and 255.0 ps, and
 link_clk's 263.7 and 229.5 ps. The hold buffers take 2.6% of the
 standard-cell area, against 7.31% in run 10.
 
+The early sign-off run of the continuous integration then refused the
+BUFx12f that drove the clock pins, since a port's driver must be of mid-size
+drive, and the limits give scan_clk in shift the BUFx2 of the other tester
+pins. Run 14 is the whole flow at commit 88f7bf5 with BUFx8 on core_clk and
+link_clk. Its hold in shift is +24.1, +16.7 and +3.8 ps at SS, TT and FF,
+and its setup at SS in func +1.9 ps in the flow's extraction; its core_clk
+insertion at TT and FF is 298.8 and 264.7 ps.
+
 6 Attempts on core_clk insertion
 ================================
 
-core_clk still misses 350 ps at SS, by 23.4 ps in run 13. Three different
+core_clk still misses 350 ps at SS, by 28.4 ps in run 14. Three different
 attempts, each at a cause found in the paths, have been made:
 
 1. The trunk (T3): the multiplexer beside its pin, kept from copies, and a
@@ -204,7 +214,8 @@ were not compared in detail.
 8 What was not run
 ==================
 
-No whole sign-off run was made on runs 11 to 13. Trials T1 to T7 were
-measured by the layout report only, on the previous RTL. T6 and T7 were
-stopped after the clock tree. The scan shift bench and the four-state reset
-check ran on run 13 and passed.
+No whole sign-off run was made on runs 11 to 14; the partial sign-off runs
+are listed in the README. Trials T1 to T7 were measured by the layout
+report only, on the previous RTL. T6 and T7 were stopped after the clock
+tree. The scan shift bench and the four-state reset check ran on runs 13
+and 14 and passed.
