@@ -836,6 +836,10 @@ that is too narrow for more than their halos and 12 um is blocked softly. The
 standard cells have no fences. The placer places them at a target density of
 60%, and the bands and the centre are the regions that the data flow gives
 them. Staging and read hold registers sit against the macro pin edges.
+In the routed tile the link transmit units spread over the centre around
+the header stores, since their FIFOs are written from the crossbar, and the
+scheduler lies south-west of the header stores; the floorplan picture of
+the README shows the units by colour.
 
 The link pins take M5 and M7 on the south edge between the macro columns, in
 four equal shares from link0 at the west end to link3 at the east end, with
