@@ -39,13 +39,12 @@ set_output_delay {*}$outside -min 0    $scan_out
 
 set tester_in  [get_ports -filter "direction == input" *]
 set tester_in  [delete_from_list $tester_in \
-    [get_ports {core_clk link_clk scan_clk scan_en scan_mode scan_in[*] tile_id[*]}]]
+    [get_ports {core_clk link_clk scan_clk scan_en scan_mode scan_in[*]}]]
 set tester_out [delete_from_list [all_outputs] $scan_out]
 set_input_delay  {*}$outside -min 0 -add_delay $tester_in
 set_output_delay {*}$outside -min 0 -add_delay $tester_out
 
-# The bound of func.sdc on the resets stays for setup, and tile_id, which is
-# strapped, stays without a hold check
+# The bound of func.sdc on the resets and tile_id stays for setup. In shift
+# the tester drives tile_id as well, and shift.sdc checks its hold.
 set static_in [get_ports {core_rst_n link_rst_n tile_id[*]}]
 unset_path_exceptions -hold -from $static_in
-set_false_path -hold -from [get_ports tile_id[*]]
