@@ -15,8 +15,8 @@ with its own tile_id. What is seen at the ports and registers is given in the
 tl_tile Interface Specification, and how the block is built in the tl_tile
 Specification.
 
-The figures in these notes come from the routed tile of run 13 (the flow at
-commit 917deff), unless a figure names another run. Figures that rest on the macros' timing or power views are
+The figures in these notes come from the routed tile of run 15 (the flow at
+commit 6f1b9dd), unless a figure names another run. Figures that rest on the macros' timing or power views are
 estimates, because the views of fakeram7_256x256 and fakeregfile_128x64 are
 typical only (section 10).
 
@@ -164,7 +164,7 @@ their clears are held off while scan_mode is 1.
 
 The scan shift bench (``make scan-shift``) loads and unloads every chain of
 a routed netlist against the layout's chain order, toggling the reset pins
-during shift. It passed on run 13.
+during shift. It passed on run 15.
 
 8 Power
 =======
@@ -284,9 +284,9 @@ The generated files name no machine path.
 
 **Hold report.** flow/hold_report.tcl and scripts/hold_report.py list the
 hold buffers of the layout by cause, corner and mode against the budget of
-the tl_tile Specification, section 6.6. In run 13 the hold buffers take
-1,043.2 um2, 2.63% of the standard-cell area, against the limit of 10%, and
-those of the scan chains (81.1 um2) and of the macro pins (206.0 um2) are
+the tl_tile Specification, section 6.6. In run 15 the hold buffers take
+1,048.5 um2, 2.64% of the standard-cell area, against the limit of 10%, and
+those of the scan chains (77.6 um2) and of the macro pins (238.1 um2) are
 within their budgets of 900 and 300 um2.
 
 10 Estimates

@@ -161,10 +161,24 @@ link_clk. Its hold in shift is +24.1, +16.7 and +3.8 ps at SS, TT and FF,
 and its setup at SS in func +1.9 ps in the flow's extraction; its core_clk
 insertion at TT and FF is 298.8 and 264.7 ps.
 
+Sign-off's own timing of run 14 then missed hold in shift by 4.5, 5.1 and
+6.3 ps at SS, TT and FF, on paths from tile_id to the parsers' header
+registers. The tester drives tile_id in shift like every other port, but
+the flow's constraints had left it without a hold check because it is
+strapped in func, and the flow's extraction had these paths met. Run 15
+repeats run 14 from the clock tree with tile_id given the tester's hold
+budget (commit 6f1b9dd); its chains were reordered from the stitched order
+that the reordering now keeps. In sign-off's timing, run alone, run 15
+passes slack and electrical in both modes at SS, TT and FF: setup +9.1 ps at
+SS in func, hold +3.8 ps at FF. In the layout report its core_clk insertion
+is 379.5, 301.7 and 267.7 ps at SS, TT and FF, link_clk's 325.4 ps at SS,
+skew 54.9 and 43.6 ps, and the hold buffers 1,048.5 um2 (2.64%; scan chain
+77.6, macro pin 238.1 um2).
+
 6 Attempts on core_clk insertion
 ================================
 
-core_clk still misses 350 ps at SS, by 28.4 ps in run 14. Three different
+core_clk still misses 350 ps at SS, by 29.5 ps in run 15. Three different
 attempts, each at a cause found in the paths, have been made:
 
 1. The trunk (T3): the multiplexer beside its pin, kept from copies, and a
@@ -214,8 +228,8 @@ were not compared in detail.
 8 What was not run
 ==================
 
-No whole sign-off run was made on runs 11 to 14; the partial sign-off runs
+No whole sign-off run was made on runs 11 to 15; the partial sign-off runs
 are listed in the README. Trials T1 to T7 were measured by the layout
 report only, on the previous RTL. T6 and T7 were stopped after the clock
 tree. The scan shift bench and the four-state reset check ran on runs 13
-and 14 and passed.
+to 15 and passed.

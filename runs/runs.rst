@@ -49,9 +49,11 @@ T5    routed (trial)     8      158,208      -139.6 at      met        \-       
       sign-off                               report)                                both
 14    routed, partial    8      163,610      +1.9 (flow     met        0           met,  not kept   39,985
       sign-off                               report)                                both
+15    routed, partial    8      163,610      +9.1 (sign-    met        0           met,  not kept   39,763
+      sign-off                               off)                                   both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
-Detailed routing ended with no violation in runs 7 to 14. Trials T1 to T7
+Detailed routing ended with no violation in runs 7 to 15. Trials T1 to T7
 took the RTL of run 10 and the flow changes of their record; T6 and T7 were
 stopped after the clock tree. In run 10's
 sign-off run, drc found no marker beyond the rules that stock blocks break,
@@ -67,7 +69,7 @@ Runs   Record                               Decision
 5, 6   Placement timing closed              credit flag update, link read stage
 7, 8   First routed tile and sign-off run   SLVT tree, macro pins balanced, store shift
 9, 10  Supply mesh and shift hold           2 um mesh at 6 um, scan and reset hold in the flow
-T1-14  Insertion from the clock pins        multiplexers at the pins, gate copies, chains
+T1-15  Insertion from the clock pins        multiplexers at the pins, gate copies, chains
                                             reordered by leaf, tester hold in the flow
 =====  ===================================  ==========================================
 
