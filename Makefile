@@ -120,7 +120,8 @@ ci-floorplan:
 
 # Everything from the sources: the whole sign-off run, one at a time since it
 # needs most of the machine's memory, then the project's own layout checks.
-# The drc windows take most of its time, one core each.
+# At 10 jobs the run peaked at 36.2 GB (run 16), so nothing else may run
+# beside it on a machine of 47 GB.
 SIGNOFF_JOBS ?= 10
 signoff: synth layout final-files handoff
 	mkdir -p $(BUILD)/signoff

@@ -25,39 +25,42 @@ Run   Stage reached      W      Cells        core_clk WNS    link_clk   TNS (ps)
 4     placement          8      155,960      -8.7            -102.2     -308.4      \-    not run    34,475
 5     placement          8      156,384      -236.9          -12.6      -816.1      \-    not run    34,513
 6     placement          8      158,208      +17.3           +34.3      0           \-    not run    34,758
-7     routed, sign-off   8      158,208      +90.2 (sign-   met in     0           met,  0.4% of    41,074
-                                             off, both)     func                    func  die >100%
-8     routed             8      158,208      +77.5 (flow    met        0           met,  0.4% of    41,317
+7     routed, sign-off   8      158,208      +90.2 (sign-    met in     0           met,  0.4% of    41,074
+                                             off, both)      func                   func  die >100%
+8     routed             8      158,208      +77.5 (flow     met        0           met,  0.4% of    41,317
                                              extraction)                            func  die >100%
-9     routed             8      158,208      not kept       not kept   0           func  not kept   41,065
+9     routed             8      158,208      not kept        not kept   0           func  not kept   41,065
                                                                                     only
-10    routed, sign-off   8      158,208      +48.7 (sign-   met        0           met,  33 tracks  41,061
+10    routed, sign-off   8      158,208      +48.7 (sign-    met        0           met,  33 tracks  41,061
                                              off, both)                             both
-T1    routed (trial)     8      158,208      +51.6 (flow    met        \-          met,  not kept   not kept
+T1    routed (trial)     8      158,208      +51.6 (flow     met        \-          met,  not kept   not kept
                                              report)                                func
-T2    routed (trial)     8      158,208      +46.7          met        \-          met   not kept   40,028
-T3    routed (trial)     8      158,208      +1.0           met        \-          met   not kept   not kept
-T4    routed (trial)     8      158,208      -50.5 at       met        \-          met   not kept   not kept
+T2    routed (trial)     8      158,208      +46.7           met        \-          met   not kept   40,028
+T3    routed (trial)     8      158,208      +1.0            met        \-          met   not kept   not kept
+T4    routed (trial)     8      158,208      -50.5 at        met        \-          met   not kept   not kept
                                              scan_out
-T5    routed (trial)     8      158,208      -139.6 at      met        \-          met   not kept   not kept
+T5    routed (trial)     8      158,208      -139.6 at       met        \-          met   not kept   not kept
                                              scan_out
-11    routed             8      163,580      +45.1          met        0           func  not kept   39,810
+11    routed             8      163,580      +45.1           met        0           func  not kept   39,810
                                                                                     only
-12    routed             8      163,580      +11.5          met        0           met,  not kept   39,893
+12    routed             8      163,580      +11.5           met        0           met,  not kept   39,893
                                                                                     both
-13    routed, partial    8      163,610      +6.6 (flow     met        0           met,  not kept   39,739
+13    routed, partial    8      163,610      +6.6 (flow      met        0           met,  not kept   39,739
       sign-off                               report)                                both
-14    routed, partial    8      163,610      +1.9 (flow     met        0           met,  not kept   39,985
+14    routed, partial    8      163,610      +1.9 (flow      met        0           met,  not kept   39,985
       sign-off                               report)                                both
-15    routed, partial    8      163,610      +9.1 (sign-    met        0           met,  not kept   39,763
+15    routed, partial    8      163,610      +9.1 (sign-     met        0           met,  not kept   39,763
       sign-off                               off)                                   both
+16    routed, sign-off   8      163,610      +9.1 (sign-     met        0           met,  not kept   39,763
+      stopped                                off)                                   both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
-Detailed routing ended with no violation in runs 7 to 15. Trials T1 to T7
-took the RTL of run 10 and the flow changes of their record; T6 and T7 were
-stopped after the clock tree. In run 10's
-sign-off run, drc found no marker beyond the rules that stock blocks break,
-in 267 of the die's 1,333 windows.
+Detailed routing ended with no violation in runs 7 to 16. Run 16 is
+``make signoff`` from a clean checkout at commit 5515b95, with the same
+databases as run 15. Trials T1 to T7 took the RTL of run 10 and the flow
+changes of their record; T6 and T7 were stopped after the clock tree. In
+the sign-off runs of runs 10 and 16, drc found no marker beyond the rules
+that stock blocks break, in 267 of the die's 1,333 windows.
 
 The records of the runs that decided something are listed below.
 
@@ -71,6 +74,8 @@ Runs   Record                               Decision
 9, 10  Supply mesh and shift hold           2 um mesh at 6 um, scan and reset hold in the flow
 T1-15  Insertion from the clock pins        multiplexers at the pins, gate copies, chains
                                             reordered by leaf, tester hold in the flow
+16     Rebuild from a clean checkout        the flow repeats exactly; nothing may run
+                                            beside a whole sign-off run
 =====  ===================================  ==========================================
 
 Run 6 is the placement of the continuous integration at commit a5a9737,
