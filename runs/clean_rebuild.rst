@@ -122,13 +122,28 @@ were then run alone as a partial run on the same build at 10 cores, from
 14:37. The record check was not run, since it compares the figures of a
 whole run.
 
-When this record was written, 85 minutes into the partial run, it had
-passed placement and bench and measured 1.66% of drop on VDD, the same as
-run 10; the port audits of func and shift at SS were running, and the
-routing check had passed over one strip of the die and was waiting for
-the others. The routing, ir, clocks, sdc, constrained, exceptions, levels,
-goals and faults checks had not ended, so they are not passed on the
-current RTL and flow.
+The partial run passed every check it ran, in 11,555 s (3 h 13 min). Its
+status lines are quoted below.
+
+.. code-block:: text
+
+   PASS  placement    4 of 4 items passed, 84 s
+   PASS  bench        17 of 17 items passed, 102 s
+   PASS  ir           2 of 2 items passed, 10141 s
+   PASS  exceptions   3 of 3 items passed, 11485 s
+   PASS  constrained  19 of 19 items passed, 11489 s
+   PASS  clocks       13 of 13 items passed, 11489 s
+   PASS  sdc          24 of 24 items passed, 11491 s
+   PASS  routing      6 of 6 items passed, 11555 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+
+The drop was 1.66% on VDD and 1.65% on VSS, as in run 10. Most of the time
+went to the port audits of func and shift at SS, about two hours each,
+with the routing strips and the VSS drop waiting for them. So every check
+of the sign-off command but record has passed on the layout of run 16,
+in two runs; record compares the figures of one whole run and was not run.
 
 The routing check runs the router's checker afresh in strips of the die,
 and leaves out the markers that a bare check makes at its tiles' edges. A
@@ -136,5 +151,6 @@ bare check over the second strip (x from 54.7 to 78.1 um) of the DEF
 written after detailed routing found 25 markers, the same number as the
 check's own first pass over that strip of the final DEF: minimum width of
 12 nm patches on M3 beside vias, and end-of-line keep-out on M2 along
-x = 65.98 um, although the router ended with no violation. Whether these
-count is the routing check's decision.
+x = 65.98 um, although the router ended with no violation. The routing
+check, which leaves out the markers that a bare check makes at its tiles'
+edges, passed.
