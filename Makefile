@@ -146,7 +146,8 @@ REPORT_SPEF    ?= $(PNR_RESULTS)/6_final.spef
 REPORT_SESSIONS = func-WC func-TC func-BC shift-WC shift-TC shift-BC
 
 layout-report: $(foreach session,$(REPORT_SESSIONS),layout-report-$(session))
-	python3 scripts/layout_summary.py $(REPORT_DIR) | tee $(REPORT_DIR)/summary.txt
+	status=0; python3 scripts/layout_summary.py $(REPORT_DIR) > $(REPORT_DIR)/summary.txt || status=1; \
+	cat $(REPORT_DIR)/summary.txt; exit $$status
 
 layout-report-%:
 	mkdir -p $(REPORT_DIR)
