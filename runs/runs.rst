@@ -53,13 +53,17 @@ T5    routed (trial)     8      158,208      -139.6 at       met        \-      
       sign-off                               off)                                   both
 16    routed, sign-off   8      163,610      +9.1 (sign-     met        0           met,  not kept   39,763
       stopped                                off)                                   both
+17    routed, sign-off   8      163,610      +9.1 (sign-     met        0           met,  not kept   39,763
+      pass                                   off)                                   both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
-Detailed routing ended with no violation in runs 7 to 16. Run 16 is
+Detailed routing ended with no violation in runs 7 to 17. Run 16 is
 ``make signoff`` from a clean checkout at commit 5515b95, with the same
-databases as run 15. Trials T1 to T7 took the RTL of run 10 and the flow
+databases as run 15. Run 17 is ``make signoff`` from a clean checkout at
+commit 3c8157e, with the same databases again, and its whole sign-off run
+gave SIGNOFF PASS. Trials T1 to T7 took the RTL of run 10 and the flow
 changes of their record; T6 and T7 were stopped after the clock tree. In
-the sign-off runs of runs 10 and 16, drc found no marker beyond the rules
+the sign-off runs of runs 10, 16 and 17, drc found no marker beyond the rules
 that stock blocks break, in 267 of the die's 1,333 windows.
 
 The records of the runs that decided something are listed below.
@@ -76,6 +80,8 @@ T1-15  Insertion from the clock pins        multiplexers at the pins, gate copie
                                             reordered by leaf, tester hold in the flow
 16     Rebuild from a clean checkout        the flow repeats exactly; nothing may run
                                             beside a whole sign-off run
+17     make signoff in one piece            SIGNOFF PASS; 3 h 43 min and 35.7 GB for
+                                            the whole of make signoff
 =====  ===================================  ==========================================
 
 Run 6 is the placement of the continuous integration at commit a5a9737,
