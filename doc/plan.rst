@@ -929,9 +929,13 @@ straps that pass over it. A header store is only 8.4 um wide, so the core's
 M5 straps cross it once or twice a net; its grid adds three M5 straps of
 each net at 2.7 um, clear of the pin edges, joined to M4 and M6.
 
-Static IR drop is analysed with 6 mW for each fakeram7_256x256 and 2 mW for
-each fakeregfile_128x64 at 800 MHz, 80 mW for the 20 macros. The
-standard-cell power comes from the activity of the sustained workload. The
+The power plan budgets 6 mW for each fakeram7_256x256 and 2 mW for each
+fakeregfile_128x64 at 800 MHz, 80 mW for the 20 macros. Static IR drop is
+analysed with the power of every instance, macros included, from the
+activity of the sustained workload at TT; the macros' typical views give
+8.3 to 8.5 mW for each fakeram7_256x256 and 6.4 mW for each
+fakeregfile_128x64, 148.4 mW for the 20 (run 17, estimates), so the
+analysis is above the budget. The
 supply enters at source points on the M9 straps at the chip's bump sites, as
 the tl_tile Integration Notes, section 4, give them. The limit of 2% per rail
 holds for the drop inside the tile from those source points, and the chip's
