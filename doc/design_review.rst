@@ -18,9 +18,10 @@ architecture had a review of their own, given in section 2.
 
 The checks named below are the testbench runs (+test=workload,
 uplink_to_link, mixed, config, credits, reuse, reset_core, reset_link and
-partner_reset), the scheduler unit bench, the ingress unit bench and the link
-unit bench, the two protocol models (the message model, and the pipeline
-model of the scheduler pipeline cycle by cycle) and the implementation flow.
+partner_reset), the scheduler unit bench, the ingress unit bench, the link
+unit bench and the clock and reset unit bench, the two protocol models (the
+message model, and the pipeline model of the scheduler pipeline cycle by
+cycle) and the implementation flow.
 The findings are listed in the following table.
 
 .. list-table::
@@ -369,7 +370,8 @@ table.
        first stage is followed on its chain by its second, and no chain ends
        on a first stage.
      - make scan-shift, with the reset pins toggled during shift; make
-       ci-floorplan; make equiv-place; the crossings check.
+       ci-floorplan; make equiv-place; the crossings check. The clock and
+       reset unit bench fails with either clear hold tied low.
    * - A5
      - Found after the review, by a probe at the ports. With link0 down,
        the requests held for it were never answered. The turn of the down
