@@ -629,12 +629,17 @@ module tlp_parser #(
     wire         forward  = r2_slot_ok & ~cut_short & ~r2_bad & route_found & (route_port != OWN_PORT);
     wire         complete = r2_slot_ok & ~cut_short & ~forward & (r2_class == CLASS_NP);
     wire         drop     = ~forward & ~complete;
-    wire         with_data = r2_tile & ~r2_hdr[30];
+
+    // Only the uplink parser ends requests to the tile. The link parsers read
+    // 0 here, so that synthesis leaves out their r2_tile, which has no reset
+    // and could only ever load 0.
+    wire         tile_request = UPLINK & r2_tile;
+    wire         with_data    = tile_request & ~r2_hdr[30];
 
     // Completion made by the tile
     wire [31:0]  r2_dw1    = r2_hdr[63:32];
     wire [31:0]  r2_dw2    = r2_hdr[95:64];
-    wire [2:0]   status    = r2_tile ? 3'b000 : 3'b001;
+    wire [2:0]   status    = tile_request ? 3'b000 : 3'b001;
     wire [7:0]   completer = r2_cfg ? r2_dw2[31:24] : 8'd0;
     wire [6:0]   lower     = r2_cfg ? 7'd0 : {r2_lower, 2'b00};
     wire [31:0]  cpl_dw0   = {with_data ? 3'b010 : 3'b000, TYPE_CPL, 1'b0, r2_hdr[22:20], 4'd0, 2'd0, r2_hdr[13:12], 2'd0, with_data ? 10'd1 : 10'd0};
@@ -669,7 +674,7 @@ module tlp_parser #(
             drop_free_valid <= commit & drop & r2_slot_ok;
             // A TLP cut by a restart frees its slot without a count
             drop_event      <= commit & drop & ~cut_short;
-            ur_event        <= commit & complete & ~r2_tile;
+            ur_event        <= commit & complete & ~tile_request;
             if (commit) begin
                 enq_queue       <= complete ? QUEUE_TCPL : r2_class;
                 enq_slot        <= r2_slot;
