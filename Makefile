@@ -10,7 +10,8 @@ SIGNOFF        = signoff
 SIGNOFF_CONFIG = signoff/tl_tile.toml
 
 .PHONY: all model bench floorplan place cts grt route eco finish layout ci ci-bench ci-place ci-equiv ci-early \
-        ci-floorplan export-stage picture floorplan-picture clean layout-report final-files signoff
+        ci-floorplan export-stage picture floorplan-picture clean layout-report final-files signoff \
+        clock-wire-rc
 
 all: place
 
@@ -158,6 +159,16 @@ layout-report-%:
 	    REPORT_DEF=$(abspath $(REPORT_DEF)) REPORT_SPEF=$(abspath $(REPORT_SPEF)) \
 	    REPORT_OUT=$(abspath $(REPORT_DIR))/$*.tsv > $(REPORT_DIR)/$*.log 2>&1 \
 	    || (tail -20 $(REPORT_DIR)/$*.log; exit 1)
+
+# Clock wire by tree, level and layer, with the flow's layer resistance and
+# capacitance (make clock-wire-rc)
+clock-wire-rc:
+	mkdir -p $(REPORT_DIR)
+	$(PNR_CMD) $(PNR_FIXED) run OPENROAD_EXE=$$(command -v openroad) \
+	    RUN_SCRIPT=$(abspath scripts/clock_wire_rc.tcl) RUN_LOG_NAME_STEM=clock_wire_rc \
+	    CLOCK_DEF=$(abspath $(REPORT_DEF)) CLOCK_RC_OUT=$(abspath $(REPORT_DIR))/clock_wire_rc.tsv \
+	    > $(REPORT_DIR)/clock_wire_rc.log 2>&1 || (tail -20 $(REPORT_DIR)/clock_wire_rc.log; exit 1)
+	grep -v '^\[' $(REPORT_DIR)/clock_wire_rc.log
 
 # ============================================================================
 # Pictures
