@@ -22,8 +22,27 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
+# The kit's clock gate conditions its falling arc on the enables, and the
+# timer then passes no rising edge through a gate that scan_en holds open,
+# which leaves its registers without a clock in shift and moves the port
+# budgets' reference register. The gates are read from a copy without that
+# condition, as sign-off reads them.
+set liberty_dir [file join [file dirname $::env(REPORT_OUT)] liberty_$mode-$corner]
+file mkdir $liberty_dir
 foreach lib [concat $::env(${corner}_NLDM_DFF_LIB_FILE) $::env(${corner}_NLDM_LIB_FILES) \
                $::env(ADDITIONAL_LIBS)] {
+  if {[file extension $lib] eq ".lib"} {
+    set file [open $lib]
+    set text [read $file]
+    close $file
+    set held {(combinational_fall;\s*)when : "\(ENA\) \+ \(!ENA \* SE\)";}
+    if {[regsub -all $held $text {\1} text] > 0} {
+      set lib [file join $liberty_dir [file tail $lib]]
+      set file [open $lib w]
+      puts -nonewline $file $text
+      close $file
+    }
+  }
   read_liberty $lib
 }
 read_def $::env(REPORT_DEF)
@@ -62,13 +81,6 @@ proc tree_of {net} {
     }
   }
   return "none"
-}
-
-# The timer passes no clock through a clock gate whose test enable is held
-# high, so in shift the trees are measured with scan_en free, and held again
-# for hold
-if {$mode eq "shift"} {
-  unset_case_analysis [get_ports scan_en]
 }
 
 set sinks {}
@@ -141,10 +153,6 @@ foreach tree [lsort [array names late_of]] {
 # ============================================================================
 # Hold
 # ============================================================================
-
-if {$mode eq "shift"} {
-  set_case_analysis 1 [get_ports scan_en]
-}
 
 # The worst hold ends go to the session's log
 report_checks -path_delay min -group_path_count 10 -format end
