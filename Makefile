@@ -11,7 +11,7 @@ SIGNOFF_CONFIG = signoff/tl_tile.toml
 
 .PHONY: all model bench floorplan place cts grt route eco finish layout ci ci-bench ci-place ci-equiv ci-early \
         ci-floorplan export-stage picture floorplan-picture clean layout-report final-files signoff \
-        clock-wire-rc
+        clock-wire-rc clock-power
 
 all: place
 
@@ -169,6 +169,19 @@ clock-wire-rc:
 	    CLOCK_DEF=$(abspath $(REPORT_DEF)) CLOCK_RC_OUT=$(abspath $(REPORT_DIR))/clock_wire_rc.tsv \
 	    > $(REPORT_DIR)/clock_wire_rc.log 2>&1 || (tail -20 $(REPORT_DIR)/clock_wire_rc.log; exit 1)
 	grep -v '^\[' $(REPORT_DIR)/clock_wire_rc.log
+
+# Clock network share of the workload power at sign-off's power corner, from
+# the per-instance table of its power check, which runs first:
+# signoff run signoff/tl_tile.toml --only power --out build/signoff/power
+POWER_TABLE ?= $(BUILD)/signoff/power/power/instances.tsv
+clock-power:
+	mkdir -p $(REPORT_DIR)
+	$(PNR_CMD) $(PNR_FIXED) run OPENROAD_EXE=$$(command -v openroad) \
+	    RUN_SCRIPT=$(abspath scripts/clock_power.tcl) RUN_LOG_NAME_STEM=clock_power \
+	    CLOCK_DEF=$(abspath $(REPORT_DEF)) POWER_TABLE=$(abspath $(POWER_TABLE)) \
+	    CLOCK_POWER_OUT=$(abspath $(REPORT_DIR))/clock_power.tsv \
+	    > $(REPORT_DIR)/clock_power.log 2>&1 || (tail -20 $(REPORT_DIR)/clock_power.log; exit 1)
+	grep -v '^\[' $(REPORT_DIR)/clock_power.log
 
 # ============================================================================
 # Pictures
