@@ -173,12 +173,14 @@ clock-wire-rc:
 # Clock network share of the workload power at sign-off's power corner, from
 # the per-instance table of its power check, which runs first:
 # signoff run signoff/tl_tile.toml --only power --out build/signoff/power
-POWER_TABLE ?= $(BUILD)/signoff/power/power/instances.tsv
+POWER_TABLE  ?= $(BUILD)/signoff/power/power/instances.tsv
+POWER_REPORT ?= $(BUILD)/signoff/power/report.json
 clock-power:
 	mkdir -p $(REPORT_DIR)
 	$(PNR_CMD) $(PNR_FIXED) run OPENROAD_EXE=$$(command -v openroad) \
 	    RUN_SCRIPT=$(abspath scripts/clock_power.tcl) RUN_LOG_NAME_STEM=clock_power \
 	    CLOCK_DEF=$(abspath $(REPORT_DEF)) POWER_TABLE=$(abspath $(POWER_TABLE)) \
+	    POWER_REPORT=$(abspath $(POWER_REPORT)) \
 	    CLOCK_POWER_OUT=$(abspath $(REPORT_DIR))/clock_power.tsv \
 	    > $(REPORT_DIR)/clock_power.log 2>&1 || (tail -20 $(REPORT_DIR)/clock_power.log; exit 1)
 	grep -v '^\[' $(REPORT_DIR)/clock_power.log

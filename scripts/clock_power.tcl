@@ -3,24 +3,36 @@
 # ----------------------------------------------------------------------------
 # Run in openroad through the flow (make clock-power), after the sign-off
 # power check. Reads CLOCK_DEF and that check's per-instance table
-# (POWER_TABLE) and writes rows to CLOCK_POWER_OUT.
+# (POWER_TABLE) and report (POWER_REPORT), and writes rows to
+# CLOCK_POWER_OUT.
 
 proc fail {message} {
   puts stderr "clock_power: $message"
   exit 1
 }
 
-foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS CLOCK_DEF POWER_TABLE CLOCK_POWER_OUT} {
+foreach name {TECH_LEF SC_LEF ADDITIONAL_LEFS CLOCK_DEF POWER_TABLE POWER_REPORT CLOCK_POWER_OUT} {
   if {![info exists ::env($name)]} {
     fail "$name is not set"
   }
 }
 foreach file [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS) \
-                $::env(CLOCK_DEF) $::env(POWER_TABLE)] {
+                $::env(CLOCK_DEF) $::env(POWER_TABLE) $::env(POWER_REPORT)] {
   if {![file readable $file]} {
     fail "cannot read $file"
   }
 }
+
+# The check's total adds each macro's budget from the limits to its Liberty
+# power, which the table leaves out, so the share is taken of that total
+package require json
+set file [open $::env(POWER_REPORT)]
+set report [json::json2dict [read $file]]
+close $file
+if {![dict exists $report figures power_mw] || ![string is double -strict [dict get $report figures power_mw]]} {
+  fail "$::env(POWER_REPORT) gives no power_mw"
+}
+set total_mw [dict get $report figures power_mw]
 
 read_lef $::env(TECH_LEF)
 foreach lef [concat $::env(SC_LEF) $::env(ADDITIONAL_LEFS)] {
@@ -165,16 +177,16 @@ foreach key [lsort [array names cells]] {
   lassign $key tree kind
   set clock [expr {$clock + $sum($key,watts)}]
   set values [lmap part {internal switching leakage watts} {expr {$sum($key,$part) * 1e3}}]
-  set share [expr {100.0 * $sum($key,watts) / $total}]
+  set share [expr {100.0 * $sum($key,watts) * 1e3 / $total_mw}]
   puts $out [join [list $tree $kind $cells($key) {*}[lmap value $values {format %.3f $value}] [format %.2f $share]] "\t"]
   puts [format "%-16s %-12s %7d %11.3f %12.3f %10.3f %9.3f %6.2f%%" $tree $kind $cells($key) {*}$values $share]
 }
-set share [expr {100.0 * $clock / $total}]
+set share [expr {100.0 * $clock * 1e3 / $total_mw}]
 set logic [expr {$total - $macros}]
 puts $out [join [list all clock_network [array size place] - - - [format %.3f [expr {$clock * 1e3}]] [format %.2f $share]] "\t"]
-puts $out [join [list all total $rows - - - [format %.3f [expr {$total * 1e3}]] 100.00] "\t"]
-puts $out [join [list all macros - - - - [format %.3f [expr {$macros * 1e3}]] [format %.2f [expr {100.0 * $macros / $total}]]] "\t"]
+puts $out [join [list all total - - - - [format %.3f $total_mw] 100.00] "\t"]
+puts $out [join [list all table $rows - - - [format %.3f [expr {$total * 1e3}]] [format %.2f [expr {100.0 * $total * 1e3 / $total_mw}]]] "\t"]
 close $out
-puts [format "Clock network %.3f mW of %.3f mW in all (%.2f%%), %.2f%% of the %.3f mW outside the macros" \
-        [expr {$clock * 1e3}] [expr {$total * 1e3}] $share [expr {100.0 * $clock / $logic}] [expr {$logic * 1e3}]]
+puts [format "Clock network %.3f mW of %.3f mW in all (%.2f%%), %.2f%% of the %.3f mW of standard cells" \
+        [expr {$clock * 1e3}] $total_mw $share [expr {100.0 * $clock / $logic}] [expr {$logic * 1e3}]]
 puts "The registers' and macros' own clock pin power stays with them."
