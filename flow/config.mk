@@ -114,6 +114,19 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
                                            BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 
+# Clock gates of more than TL_GATE_FANOUT registers are copied near them
+# (pre_cts.tcl). TL_HTREE_LEVELS above 0 places the upper levels of the
+# core_clk tree as an H-tree with 4^levels taps (clock_htree.tcl); in trials
+# H1 to H6 it came 15 to 35 ps later than the tree step's own tree, so it is
+# off.
+export TL_GATE_FANOUT         = 32
+export TL_HTREE_LEVELS        = 0
+export TL_HTREE_FANOUT        = 4
+export TL_HTREE_BRANCH_CELL   = BUFx24_ASAP7_75t_SL
+export TL_HTREE_WIDE_LEVELS   = 1
+export TL_HTREE_GATED         = 0
+export TL_HTREE_CLOCK_NETS    = 0
+
 # Margins in ps. The hold margin covers the difference between the flow's
 # estimates and sign-off's extraction at the fast corner.
 export SETUP_SLACK_MARGIN     = 0

@@ -43,7 +43,7 @@ foreach tree {core link} {
 # nearby registers, on the same clock, enable and test enable. Each gate
 # moves to the centre of its registers and takes a stronger SLVT cell. The
 # tree step legalizes them.
-set gate_fanout 32
+set gate_fanout $::env(TL_GATE_FANOUT)
 set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
 
 proc center_of {inst} {
@@ -124,3 +124,8 @@ foreach inst $gates {
 }
 global_connect
 puts "pre_cts: [llength $gates] clock gates moved to their registers, $clones copies added"
+
+# Upper levels of the core clock tree
+if {$::env(TL_HTREE_LEVELS) > 0} {
+  source [file join [file dirname [info script]] clock_htree.tcl]
+}
