@@ -127,6 +127,12 @@ export TL_HTREE_WIDE_LEVELS   = 1
 export TL_HTREE_GATED         = 0
 export TL_HTREE_CLOCK_NETS    = 0
 
+# core_clk nets of the tree whose loads are all tree buffers, spanning 60 um
+# or more, are routed on M6 and M7 at 0.16 um (clock_routing.tcl)
+export TL_CLOCK_ROUTING       = 1
+export TL_CLOCK_TRUNK_SPAN    = 60
+export TL_CLOCK_TRUNK_TREES   = core_clk
+
 # Margins in ps. The hold margin covers the difference between the flow's
 # estimates and sign-off's extraction at the fast corner.
 export SETUP_SLACK_MARGIN     = 0
