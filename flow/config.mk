@@ -133,10 +133,14 @@ export TL_CLOCK_ROUTING       = 1
 export TL_CLOCK_TRUNK_SPAN    = 60
 export TL_CLOCK_TRUNK_TREES   = core_clk
 
-# Margins in ps. The hold margin covers the difference between the flow's
-# estimates and sign-off's extraction at the fast corner.
-export SETUP_SLACK_MARGIN     = 0
+# Margins in ps. The setup margin of 12 ps covers the 3 ps by which
+# sign-off's timing read below the flow's extraction in run 17, and keeps the
+# 9.1 ps that sign-off gave there. The hold margin covers the difference
+# between the flow's estimates and sign-off's extraction at the fast corner.
+# The routed ECO repairs setup below 3 ps, the same difference.
+export SETUP_SLACK_MARGIN     = 12
 export HOLD_SLACK_MARGIN      = 10
+export ECO_SETUP_MARGIN       = 3
 
 # ----------------------------------------------------------------------------
 # Final report
