@@ -124,19 +124,21 @@ proc is_hold {inst} {
   string match hold* [$inst getName]
 }
 
-proc source_of {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![is_hold $inst]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
+# A chain's source is the register that launches the worst hold path through
+# its first buffer. The buffer's own driver is most often a multiplexer or
+# gate, which belongs to no tree.
+proc source_of {first} {
+  set paths [find_timing_paths -path_delay min -through [get_pins "[$first getName]/A"]]
+  if {[llength $paths] == 0} {
+    return ""
   }
-  return ""
+  set start [get_full_name [get_property [lindex $paths 0] startpoint]]
+  set slash [string last / $start]
+  if {$slash < 0} {
+    return ""
+  }
+  set inst [$::block findInst [string map {\\ {}} [string range $start 0 [expr {$slash - 1}]]]]
+  return [expr {$inst eq "NULL" ? "" : $inst}]
 }
 
 # Hold buffers and end pins behind a chain's first buffer
@@ -226,7 +228,7 @@ foreach inst [$block getInsts] {
     set master [$member getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   }
-  set cause [cause_of [source_of $input_net] $ends]
+  set cause [cause_of [source_of $inst] $ends]
 
   set start [earliest [get_pins "[$inst getName]/A"]]
   set least ""

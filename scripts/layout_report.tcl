@@ -189,19 +189,21 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
-proc source_through_buffers {net} {
-  while {$net ne "NULL"} {
-    set driver [$net getFirstOutput]
-    if {$driver eq "NULL"} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![string match hold* [$inst getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
+# A chain's source is the register that launches the worst hold path through
+# its first buffer. The buffer's own driver is most often a multiplexer or
+# gate, which belongs to no tree.
+proc chain_source {first} {
+  set paths [find_timing_paths -path_delay min -through [get_pins "[$first getName]/A"]]
+  if {[llength $paths] == 0} {
+    return ""
   }
-  return ""
+  set start [get_full_name [get_property [lindex $paths 0] startpoint]]
+  set slash [string last / $start]
+  if {$slash < 0} {
+    return ""
+  }
+  set inst [$::block findInst [string map {\\ {}} [string range $start 0 [expr {$slash - 1}]]]]
+  return [expr {$inst eq "NULL" ? "" : $inst}]
 }
 
 proc clock_tree_of_inst {inst} {
@@ -237,7 +239,7 @@ foreach inst [$block getInsts] {
   set chain_area $cell_area
   set cause ""
   if {$first} {
-    set source [source_through_buffers $input_net]
+    set source [chain_source $inst]
     set source_tree [expr {$source eq "" ? "" : [clock_tree_of_inst $source]}]
     set causes {}
     foreach load [loads_through_buffers [[$inst findITerm Y] getNet]] {
