@@ -131,6 +131,9 @@ signoff: synth layout final-files handoff
 	    > $(BUILD)/signoff/$(TOP).log 2>&1 || status=1; \
 	tail -3 $(BUILD)/signoff/$(TOP).log; \
 	$(MAKE) -j 6 layout-report || status=1; \
+	$(MAKE) clock-wire-rc || status=1; \
+	$(MAKE) clock-power POWER_TABLE=$(abspath $(BUILD))/signoff/$(TOP)/power/instances.tsv \
+	    POWER_REPORT=$(abspath $(BUILD))/signoff/$(TOP)/report.json || status=1; \
 	$(MAKE) scan-shift SCAN_NETLIST=$(abspath $(FINAL_DIR))/$(TOP).v || status=1; \
 	$(MAKE) reset-check || status=1; \
 	exit $$status
