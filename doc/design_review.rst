@@ -384,3 +384,14 @@ table.
        link0.
      - +test=link_down, which now takes every link down in turn and fails
        on the RTL before the fix with 8 reads for link0 unanswered.
+   * - A6
+     - Found after the review, by the rtl check on the routed netlist of
+       release 1.0. Four compare points, r2_tile in the parsers of inputs 0
+       to 3, rested on random cycles where the uplink parser's was proved.
+       Only the uplink parser ends requests to the tile, so there r2_tile
+       could only load 0. It has no reset, and synthesis kept it as a
+       constant register.
+     - low
+     - The parser reads the flag through UPLINK, so synthesis leaves out
+       r1_tile and r2_tile in the link parsers. The function is unchanged.
+     - The rtl check of the release 1.1 sign-off run; the testbench.
