@@ -480,14 +480,25 @@ Scan chain           900 um2   Chain crossings between the trees, which differ i
                                delay off scan_clk, and short chain hops
 Macro pin            300 um2   Macro input hold of 50 ps at FF, mostly met by the early
                                macro clock (section 11)
-Domain crossing      200 um2   Synchronizer and FIFO data paths between the trees
-Reserve              600 um2   Repair after routing
-Total                2000 um2  10% of about 20,000 um2 of planned standard cells
+Domain crossing      500 um2   Synchronizer and FIFO data paths between the trees, which
+                               share scan_clk in shift and capture
+Register and port    600 um2   Port paths at the partners' and the tester's budgets, and
+                               repair after routing
+Total                2300 um2  Within 10% of 34,475 um2 of placed standard cells
 ===================  ========  ==========================================================
 
+The domain-crossing budget was first set at 200 um2 for the synchronizer
+stages alone, since in functional mode the paths between the trees are not
+timed for hold. In shift and in the capture cycles of a scan test both trees
+hang off scan_clk, and at FF the core tree arrives 35 to 40 ps after the link
+tree. The link receive FIFO words to rx_data, the credit limits and the
+synchronizer first stages then need hold padding on their functional inputs,
+which the timer checks in shift as well. On the layout of release 1.0 these
+chains took 390.8 um2 at FF in shift, so the budget is 500 um2.
+
 At the first placement at W = 8 the standard cells take 34,475 um2 at
-scan-flop size, so the limit is about 3,450 um2. The budget by cause is kept,
-and the difference of about 1,450 um2 is further reserve.
+scan-flop size, so the limit is about 3,450 um2, and the difference of about
+1,150 um2 from the budget by cause is further reserve.
 
 The scan-chain budget holds only because the chains are put in order by
 clock leaf after the tree (section 11). Stitched by location before the

@@ -21,7 +21,7 @@ MARGIN_PS = 10.0
 CAUSES = [
     ("scan_chain", "Scan chain", 900.0),
     ("macro_pin", "Macro pin", 300.0),
-    ("domain_crossing", "Domain crossing", 200.0),
+    ("domain_crossing", "Domain crossing", 500.0),
     ("register", "Register and port paths", 600.0),
 ]
 

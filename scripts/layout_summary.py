@@ -20,8 +20,8 @@ SLVT_SHARE = 0.25
 CAUSES = [
     ("scan_chain", "scan chain", 900.0),
     ("macro_pin", "macro pin", 300.0),
-    ("domain_crossing", "domain crossing", 200.0),
-    ("register", "register to register and ports", None),
+    ("domain_crossing", "domain crossing", 500.0),
+    ("register", "register to register and ports", 600.0),
 ]
 
 
