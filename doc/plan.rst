@@ -494,7 +494,7 @@ hang off scan_clk, and at FF the core tree arrives 35 to 40 ps after the link
 tree. The link receive FIFO words to rx_data, the credit limits and the
 synchronizer first stages then need hold padding on their functional inputs,
 which the timer checks in shift as well. On the layout of release 1.0 these
-chains took 390.8 um2 at FF in shift, so the budget is 500 um2.
+chains took 397.0 um2 at FF in shift, so the budget is 500 um2.
 
 At the first placement at W = 8 the standard cells take 34,475 um2 at
 scan-flop size, so the limit is about 3,450 um2, and the difference of about

@@ -124,21 +124,42 @@ proc is_hold {inst} {
   string match hold* [$inst getName]
 }
 
-# A chain's source is the register that launches the worst hold path through
-# its first buffer. The buffer's own driver is most often a multiplexer or
-# gate, which belongs to no tree.
-proc source_of {first} {
-  set paths [find_timing_paths -path_delay min -through [get_pins "[$first getName]/A"]]
-  if {[llength $paths] == 0} {
-    return ""
+# The trees of the registers behind a chain's first buffer, through up to
+# eight levels of logic. The buffer's own driver is most often a
+# multiplexer or gate, which belongs to no tree. The timer's worst path
+# through each chain would give the launching register, but took half a
+# second a chain in a report session.
+proc source_trees_of {net} {
+  set trees {}
+  set seen [dict create]
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net level
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set tree [tree_of_inst $inst]
+    if {$tree in {core_clk link_clk}} {
+      lappend trees $tree
+      continue
+    }
+    if {$tree ne "" || [[$inst getMaster] isBlock] || $level >= 8} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [list [$iterm getNet] [expr {$level + 1}]]
+      }
+    }
   }
-  set start [get_full_name [get_property [lindex $paths 0] startpoint]]
-  set slash [string last / $start]
-  if {$slash < 0} {
-    return ""
-  }
-  set inst [$::block findInst [string map {\\ {}} [string range $start 0 [expr {$slash - 1}]]]]
-  return [expr {$inst eq "NULL" ? "" : $inst}]
+  return [lsort -unique $trees]
 }
 
 # Hold buffers and end pins behind a chain's first buffer
@@ -170,8 +191,7 @@ proc chain_of {first} {
   return [list $members $ends]
 }
 
-proc cause_of {source ends} {
-  set source_tree [expr {$source eq "" ? "" : [tree_of_inst $source]}]
+proc cause_of {source_trees ends} {
   set causes {}
   foreach end $ends {
     if {[string match *dbBTerm* $end]} {
@@ -184,7 +204,7 @@ proc cause_of {source ends} {
       lappend causes macro_pin
     } elseif {[[$end getMTerm] getName] eq "SI" || [string match DLL* [[$inst getMaster] getName]]} {
       lappend causes scan_chain
-    } elseif {$source_tree ne "" && $tree ne "" && $tree ne $source_tree} {
+    } elseif {$tree in {core_clk link_clk} && [llength [lsearch -all -inline -not -exact $source_trees $tree]] > 0} {
       lappend causes domain_crossing
     } else {
       lappend causes register
@@ -228,7 +248,7 @@ foreach inst [$block getInsts] {
     set master [$member getMaster]
     set area [expr {$area + double([$master getWidth]) * [$master getHeight] / ($dbu * $dbu)}]
   }
-  set cause [cause_of [source_of $inst] $ends]
+  set cause [cause_of [source_trees_of $input_net] $ends]
 
   set start [earliest [get_pins "[$inst getName]/A"]]
   set least ""

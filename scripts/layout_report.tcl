@@ -189,23 +189,6 @@ proc loads_through_buffers {net} {
   return $loads
 }
 
-# A chain's source is the register that launches the worst hold path through
-# its first buffer. The buffer's own driver is most often a multiplexer or
-# gate, which belongs to no tree.
-proc chain_source {first} {
-  set paths [find_timing_paths -path_delay min -through [get_pins "[$first getName]/A"]]
-  if {[llength $paths] == 0} {
-    return ""
-  }
-  set start [get_full_name [get_property [lindex $paths 0] startpoint]]
-  set slash [string last / $start]
-  if {$slash < 0} {
-    return ""
-  }
-  set inst [$::block findInst [string map {\\ {}} [string range $start 0 [expr {$slash - 1}]]]]
-  return [expr {$inst eq "NULL" ? "" : $inst}]
-}
-
 proc clock_tree_of_inst {inst} {
   set clock [$inst findITerm CLK]
   if {$clock eq "NULL" || [$clock getNet] eq "NULL"} {
@@ -213,6 +196,45 @@ proc clock_tree_of_inst {inst} {
   }
   return [tree_of [$clock getNet]]
 }
+
+# The trees of the registers behind a chain's first buffer, through up to
+# eight levels of logic. The buffer's own driver is most often a
+# multiplexer or gate, which belongs to no tree. The timer's worst path
+# through each chain would give the launching register, but took half a
+# second a chain in a report session.
+proc chain_source_trees {net} {
+  set trees {}
+  set seen [dict create]
+  set queue [list [list $net 0]]
+  while {[llength $queue] > 0} {
+    set queue [lassign $queue item]
+    lassign $item net level
+    if {$net eq "NULL" || [dict exists $seen [$net getId]]} {
+      continue
+    }
+    dict set seen [$net getId] 1
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      continue
+    }
+    set inst [$driver getInst]
+    set tree [clock_tree_of_inst $inst]
+    if {$tree in {core_clk link_clk}} {
+      lappend trees $tree
+      continue
+    }
+    if {$tree ne "" || [[$inst getMaster] isBlock] || $level >= 8} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+        lappend queue [list [$iterm getNet] [expr {$level + 1}]]
+      }
+    }
+  }
+  return [lsort -unique $trees]
+}
+
 
 foreach cause {macro_pin scan_chain domain_crossing register} {
   set count($cause) 0
@@ -239,8 +261,7 @@ foreach inst [$block getInsts] {
   set chain_area $cell_area
   set cause ""
   if {$first} {
-    set source [chain_source $inst]
-    set source_tree [expr {$source eq "" ? "" : [clock_tree_of_inst $source]}]
+    set source_trees [chain_source_trees $input_net]
     set causes {}
     foreach load [loads_through_buffers [[$inst findITerm Y] getNet]] {
       set load_inst [$load getInst]
@@ -249,8 +270,8 @@ foreach inst [$block getInsts] {
         lappend causes macro_pin
       } elseif {$pin eq "SI" || [string match DLL* [[$load_inst getMaster] getName]]} {
         lappend causes scan_chain
-      } elseif {$source_tree ne "" && [clock_tree_of_inst $load_inst] ne "" &&
-                [clock_tree_of_inst $load_inst] ne $source_tree} {
+      } elseif {[clock_tree_of_inst $load_inst] in {core_clk link_clk} &&
+                [llength [lsearch -all -inline -not -exact $source_trees [clock_tree_of_inst $load_inst]]] > 0} {
         lappend causes domain_crossing
       } else {
         lappend causes register
