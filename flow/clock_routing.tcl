@@ -7,8 +7,9 @@
 # 36 ohm/um. A clock net whose loads are all tree buffers or gates is
 # therefore routed on M6 and M7 at 0.16 um width, a fifth of the resistance
 # of a minimum wire there, if its pins span TL_CLOCK_TRUNK_SPAN um or more.
-# The leaf nets, which drive registers and macros, and the short nets below
-# the clock gates stay on the lower layers.
+# The leaf nets, which drive registers and macros, and the nets below the
+# clock gates stay on the lower layers: wide wires there, between the
+# registers of a gate's group, left some 500 router violations in a trial.
 
 set block [ord::get_db_block]
 if {[[ord::get_db_tech] findNonDefaultRule CLOCK_TRUNK] eq "NULL" && [$block findNonDefaultRule CLOCK_TRUNK] eq "NULL"} {
@@ -20,7 +21,7 @@ proc clock_cell {inst} {
   return [expr {[regexp {^(BUF|ICG)} $master] || [string match *_clk_mux.u_mux [$inst getName]]}]
 }
 
-# Tree of a clock net, through buffers and gates to its multiplexer
+# Tree of an ungated clock net, through buffers to its multiplexer
 proc clock_tree_of {net} {
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
@@ -31,8 +32,10 @@ proc clock_tree_of {net} {
     if {[string match *_clk_mux.u_mux [$inst getName]]} {
       return [string map {u_ {} _mux {}} [lindex [split [$inst getName] .] 1]]
     }
-    set input [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]
-    set iterm [$inst findITerm $input]
+    if {![string match BUF* [[$inst getMaster] getName]]} {
+      return ""
+    }
+    set iterm [$inst findITerm A]
     if {$iterm eq "NULL"} {
       return ""
     }

@@ -127,9 +127,12 @@ export TL_HTREE_WIDE_LEVELS   = 1
 export TL_HTREE_GATED         = 0
 export TL_HTREE_CLOCK_NETS    = 0
 
-# core_clk nets of the tree whose loads are all tree buffers, spanning 60 um
-# or more, are routed on M6 and M7 at 0.16 um (clock_routing.tcl)
-export TL_CLOCK_ROUTING       = 1
+# TL_CLOCK_ROUTING 1 routes the ungated core_clk tree nets whose loads are
+# all tree buffers, spanning 60 um or more, on M6 and M7 at 0.16 um
+# (clock_routing.tcl). Set after the tree step had sized its buffers for
+# narrow wires, the wide wires slowed the trunk's edges to 90 ps and took
+# the latest core_clk sink to 454 ps in trial R4, so it is off.
+export TL_CLOCK_ROUTING       = 0
 export TL_CLOCK_TRUNK_SPAN    = 60
 export TL_CLOCK_TRUNK_TREES   = core_clk
 
