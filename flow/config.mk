@@ -108,16 +108,19 @@ export POST_CTS_TCL           = $(TL_FLOW_DIR)/post_cts.tcl
 # tree is built of SLVT buffers alone, which took the insertion delay from
 # about 450 to 370 ps at placement against LVT ones. The clock slew limit of
 # 60 ps applies at TT, where cells are about a quarter faster than at SS, so
-# the tree aims at 70 ps at SS; at 55 ps it took more levels.
+# the tree aims at 70 ps at SS; at 55 ps it took more levels. BUFx4f is left
+# out: as the tree's root and below the clock gates it gave 50 to 90 ps
+# edges, and without it the latest core_clk sink came 52 ps earlier in trial
+# R5. BUFx24 serves the trunk.
 export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -max_skew 30 -max_slew 70 -no_inverters \
-                                -buf_list {BUFx4f_ASAP7_75t_SL BUFx8_ASAP7_75t_SL \
-                                           BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+                                -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
+                                           BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Clock gates of more than TL_GATE_FANOUT registers are copied near them
 # (pre_cts.tcl). TL_HTREE_LEVELS above 0 places the upper levels of the
 # core_clk tree as an H-tree with 4^levels taps (clock_htree.tcl); in trials
-# H1 to H6 it came 15 to 35 ps later than the tree step's own tree, so it is
+# H3 to H7 it came 15 to 35 ps later than the tree step's own tree, so it is
 # off.
 export TL_GATE_FANOUT         = 32
 export TL_HTREE_LEVELS        = 0
