@@ -132,9 +132,9 @@ def main():
         "A chain is a hold buffer whose driver is not a hold buffer, together with every hold buffer "
         "behind it. The flow names each buffer of its hold repair hold<n>. A chain takes its cause "
         "from the pins that it feeds, in this order: a macro input (macro pin), a register whose "
-        "clock comes from the other root multiplexer than the register that drives the chain "
-        "(domain crossing), a scan input or lockup latch (scan chain), and otherwise a register or "
-        "port path. The tree of a register is found by following its clock net back through "
+        "clock comes from the other root multiplexer than one of the registers that feed the "
+        "chain's first buffer, through up to eight levels of logic (domain crossing), a scan input "
+        "or lockup latch (scan chain), and otherwise a register or port path. The tree of a register is found by following its clock net back through "
         "buffers and clock gates to the core_clk or link_clk multiplexer, so the cause does not "
         "depend on the mode. The kit's scan flop checks its scan input whatever its scan "
         "enable, so the scan inputs are timed in func as well as in shift.\n")
@@ -152,8 +152,7 @@ def main():
     out.append(heading(3, "Inserted buffers by cause"))
     out.append(
         "The inserted buffers are listed by cause in the following table, against the budget of "
-        "the tl_tile Specification, section 6.6. Register and port paths have no budget of their "
-        "own and are held to the reserve.\n")
+        "the tl_tile Specification, section 6.6.\n")
     rows = []
     for key, label, budget in CAUSES:
         members = [chain for chain in chains.values() if chain["cause"] == key]
