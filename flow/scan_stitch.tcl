@@ -213,6 +213,10 @@ proc first_stage {inst} {
 }
 array set ::domain_of [array get domain]
 
+proc sync_stage {inst} {
+  regexp {\.meta(\\?\[[0-9]+\\?\])?\$} [$inst getName]
+}
+
 # A flop with a clear that takes its data from another follows it on the
 # chain, so that a reset synchronizer's first stage feeds its second alone
 proc keep_pairs {chain} {
@@ -339,6 +343,48 @@ for {set k 0} {$k < $::chain_count} {incr k} {
   if {$i != $last} {
     set moved [lindex $chain $i]
     set chain [linsert [lreplace $chain $i $i] end $moved]
+  }
+
+  # Nor may a lockup latch follow a synchronizer's first stage (meta of
+  # sync_2ff or rst_sync): the stage would feed a latch beside its second
+  # stage, which the crossings check refuses. Such a stage moves ahead of the
+  # nearest flop of its own tree that is no such stage and has no clear, so
+  # that it feeds that flop's scan input.
+  for {set round 0} {$round < [llength $chain]} {incr round} {
+    set moved 0
+    for {set i 0} {$i < [llength $chain] - 1} {incr i} {
+      set inst [lindex $chain $i 0]
+      if {$domain($inst) eq $domain([lindex $chain [expr {$i + 1}] 0]) || ![sync_stage $inst]} {
+        continue
+      }
+      set target -1
+      for {set distance 2} {$distance < [llength $chain] && $target < 0} {incr distance} {
+        foreach m [list [expr {$i - $distance + 1}] [expr {$i + $distance}]] {
+          if {$m < 0 || $m >= [llength $chain]} {
+            continue
+          }
+          set other [lindex $chain $m 0]
+          if {$domain($other) eq $domain($inst) && ![info exists ::mux_of($other)] && ![sync_stage $other]} {
+            set target $m
+            break
+          }
+        }
+      }
+      if {$target < 0} {
+        utl::error FLW 922 "Chain $k: no flop of its tree can follow [$inst getName]"
+      }
+      set item [lindex $chain $i]
+      set chain [lreplace $chain $i $i]
+      if {$target > $i} {
+        incr target -1
+      }
+      set chain [linsert $chain $target $item]
+      set moved 1
+      break
+    }
+    if {!$moved} {
+      break
+    }
   }
 
   # scan_in is unused in the RTL: the chain starts behind a buffer of its own
