@@ -100,8 +100,10 @@ The layout report's make target exited 0 although a target was missed,
 since its recipe piped the summary through tee, and make therefore ended
 run 17 with exit 0. Commit 0fde9bc makes the target exit with the
 summary's status; on the same build folder its fixed target then exited 1
-on the insertion miss (section 5). With it, ``make signoff`` exits 1 while
-core_clk insertion is missed, although the sign-off run passes.
+on the insertion miss (section 5). With it, ``make signoff`` fails while
+core_clk insertion is missed, although the sign-off run passes. Its recipe
+then ends with status 1, and make itself exits with status 2, its status
+for a failed recipe.
 
 4 Stage times and memory
 ========================
@@ -127,9 +129,12 @@ reset check                   1 s           \-
                               27 s
 ============================  ============  ===========  =================================
 
-The largest single process, as ``time -v`` gives it, held 25.8 GB. The
-sign-off process itself held about 16 GB throughout, and each port audit
-about 6 GB.
+The largest single process, as ``time -v`` gives it (the largest resident
+set of any one process that the run started), held 25.8 GB. Neither that
+figure nor the machine's memory in use, sampled every 15 s, measures the
+sign-off process alone, so the figure of about 16 GB given for it rests on
+no measurement of run 17. Run 18 logs the largest process by name with
+each sample.
 
 5 The layout report's exit status
 =================================
