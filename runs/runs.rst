@@ -55,9 +55,17 @@ T5    routed (trial)     8      158,208      -139.6 at       met        \-      
       stopped                                off)                                   both
 17    routed, sign-off   8      163,610      +9.1 (sign-     met        0           met,  not kept   39,763
       pass                                   off)                                   both
+18    routed, stopped    8      163,766      +15.9 (flow     met        0           met,  not kept   \-
+      in hand-off                            ECO)                                   both
+19    routed, sign-off   8      163,766      +24.2 (sign-    met        0           met,  not kept   40,197
+      fail, crossings                        off)                                   both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
-Detailed routing ended with no violation in runs 7 to 17. Run 16 is
+Detailed routing ended with no violation in runs 7 to 19. Run 18 is
+``make signoff`` at commit 896c0c5, stopped during the hand-off views, and
+run 19 is release 1.1: ``make signoff`` at commit 225d0b8 through the
+hand-off views, then the whole sign-off run at commit aa57b06 on the same
+build, which failed on one crossings item (runs/, release 1.1). Run 16 is
 ``make signoff`` from a clean checkout at commit 5515b95, with the same
 databases as run 15. Run 17 is ``make signoff`` from a clean checkout at
 commit 3c8157e, with the same databases again, and its whole sign-off run
@@ -82,6 +90,11 @@ T1-15  Insertion from the clock pins        multiplexers at the pins, gate copie
                                             beside a whole sign-off run
 17     make signoff in one piece            SIGNOFF PASS; 3 h 43 min and 35.7 GB for
                                             the whole of make signoff
+H1-R5  Clock tree trials                    H-tree and wide clock rule off; no BUFx4f
+                                            in the tree
+18-19  Release 1.1                          parser flag, tree cells without BUFx4f, 12 ps
+                                            setup margin; crossings failed, stitching
+                                            fixed
 =====  ===================================  ==========================================
 
 Run 6 is the placement of the continuous integration at commit a5a9737,
