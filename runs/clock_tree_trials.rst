@@ -78,12 +78,12 @@ to the nets of the tree step's own tree after it is built.
 =====  ============================================  ==============  ===========
 Trial  Nets with the wide rule                       core_clk (ps)   link_clk
 =====  ============================================  ==============  ===========
-R1     every clock net whose loads are all tree      571 router violations left
-       buffers, 2,779 nets
+R1     every clock net whose loads are all tree      571 router      \-
+       buffers, 2,779 nets                           violations
 R2     those spanning 60 um or more, both trees,     367.4           332.9, and
        102 nets                                                      1 violation
-R3     core_clk nets spanning 60 um or more, 107     496 router violations left
-       nets, new netlist
+R3     core_clk nets spanning 60 um or more, 107     496 router      \-
+       nets, new netlist                             violations
 R4     ungated core_clk nets spanning 60 um or       454 at one      \-
        more, 30 nets                                 sink
 =====  ============================================  ==============  ===========
