@@ -49,7 +49,7 @@ violation.
 =========
 
 The whole sign-off run failed on one item of the crossings check, and every
-other check that had ended by 12:20 UTC passed; ir, macros, exceptions,
+other check that had ended by 12:25 UTC passed; ir, macros, exceptions,
 clocks, constrained, sdc, routing and goals were still running then, and
 their verdicts are not recorded here (section 11). On chain 6 the scan
 output of g_link[3].u_link_tx.u_wr_ptr_sync.meta[1], the first stage of the
