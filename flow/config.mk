@@ -139,6 +139,15 @@ export TL_CLOCK_ROUTING       = 0
 export TL_CLOCK_TRUNK_SPAN    = 60
 export TL_CLOCK_TRUNK_TREES   = core_clk
 
+# TL_CLOCK_TRUNK_RC 1 gives the tree step the wide rule's wire values in
+# kohm and fF per um (pre_cts.tcl): the platform's M6 resistance scaled by
+# the width, 0.032 to 0.16 um, and a capacitance from the extraction rules'
+# M6 table at 0.072 um spacing with its plate part scaled by the width, an
+# estimate since the rules hold one width only.
+export TL_CLOCK_TRUNK_RC      = 0
+export TL_CLOCK_TRUNK_R       = 2.372e-3
+export TL_CLOCK_TRUNK_C       = 0.29
+
 # Margins in ps. The setup margin of 12 ps covers the 3 ps by which
 # sign-off's timing read below the flow's extraction in run 17, and keeps the
 # 9.1 ps that sign-off gave there. The hold margin covers the difference
