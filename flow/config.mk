@@ -118,35 +118,8 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                            BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
 # Clock gates of more than TL_GATE_FANOUT registers are copied near them
-# (pre_cts.tcl). TL_HTREE_LEVELS above 0 places the upper levels of the
-# core_clk tree as an H-tree with 4^levels taps (clock_htree.tcl); in trials
-# H3 to H7 it came 15 to 35 ps later than the tree step's own tree, so it is
-# off.
+# (pre_cts.tcl).
 export TL_GATE_FANOUT         = 32
-export TL_HTREE_LEVELS        = 0
-export TL_HTREE_FANOUT        = 4
-export TL_HTREE_BRANCH_CELL   = BUFx24_ASAP7_75t_SL
-export TL_HTREE_WIDE_LEVELS   = 1
-export TL_HTREE_GATED         = 0
-export TL_HTREE_CLOCK_NETS    = 0
-
-# TL_CLOCK_ROUTING 1 routes the ungated core_clk tree nets whose loads are
-# all tree buffers, spanning 60 um or more, on M6 and M7 at 0.16 um
-# (clock_routing.tcl). Set after the tree step had sized its buffers for
-# narrow wires, the wide wires slowed the trunk's edges to 90 ps and took
-# the latest core_clk sink to 454 ps in trial R4, so it is off.
-export TL_CLOCK_ROUTING       = 0
-export TL_CLOCK_TRUNK_SPAN    = 60
-export TL_CLOCK_TRUNK_TREES   = core_clk
-
-# TL_CLOCK_TRUNK_RC 1 gives the tree step the wide rule's wire values in
-# kohm and fF per um (pre_cts.tcl): the platform's M6 resistance scaled by
-# the width, 0.032 to 0.16 um, and a capacitance from the extraction rules'
-# M6 table at 0.072 um spacing with its plate part scaled by the width, an
-# estimate since the rules hold one width only.
-export TL_CLOCK_TRUNK_RC      = 0
-export TL_CLOCK_TRUNK_R       = 2.372e-3
-export TL_CLOCK_TRUNK_C       = 0.29
 
 # Margins in ps. The setup margin of 12 ps covers the 3 ps by which
 # sign-off's timing read below the flow's extraction in run 17, and keeps the

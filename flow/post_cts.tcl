@@ -28,8 +28,3 @@ set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
-
-# Upper clock levels on M6 and M7
-if {$::env(TL_CLOCK_ROUTING)} {
-  source [file join [file dirname [info script]] clock_routing.tcl]
-}

@@ -3,14 +3,8 @@
 # ----------------------------------------------------------------------------
 
 # The clock trees are routed on M5 and above, whose resistance is far below
-# the platform's estimate for clock wires. TL_CLOCK_TRUNK_RC 1 prices them
-# as the wide rule of clock_routing.tcl on M6 instead, so that the tree step
-# sizes its buffers for the wires that the upper levels get (trial T10).
-if {$::env(TL_CLOCK_TRUNK_RC)} {
-  set_wire_rc -clock -resistance $::env(TL_CLOCK_TRUNK_R) -capacitance $::env(TL_CLOCK_TRUNK_C)
-} else {
-  set_wire_rc -clock -layer M5
-}
+# the platform's estimate for clock wires
+set_wire_rc -clock -layer M5
 
 # Clock multiplexers
 # Each tree starts at its multiplexer. Placed near the middle of its sinks,
@@ -130,8 +124,3 @@ foreach inst $gates {
 }
 global_connect
 puts "pre_cts: [llength $gates] clock gates moved to their registers, $clones copies added"
-
-# Upper levels of the core clock tree
-if {$::env(TL_HTREE_LEVELS) > 0} {
-  source [file join [file dirname [info script]] clock_htree.tcl]
-}
