@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------------
-.. clock_tree_trials.rst    H-tree, clock routing and buffer trials H1 to R5
+.. clock_tree_trials.rst    H-tree, clock routing and buffer trials H1 to T10
 .. ----------------------------------------------------------------------------
 
-===========================================
-Clock tree trials H1 to H7 and R1 to R5
-===========================================
+==================================================
+Clock tree trials H1 to H7, R1 to R5 and T10
+==================================================
 
 1 Runs
 ======
@@ -169,9 +169,115 @@ R5     BUFx8, BUFx12f, BUFx16f, BUFx24               376.6           318.4
 R5 routed without a violation and had setup +16.4 ps and hold +9.3 ps at the
 ECO stage, which changed nothing.
 
-6 What was not run
+6 What limits the tree in run 19
+================================
+
+Run 19, release 1.1, has its latest core_clk sink at 376.6 ps at SS in func
+from the flow's extraction (377.4 ps in the layout report): bit 354 of the
+word register of crossbar output 0. Its clock comes through the multiplexer
+(25.6 ps), five tree levels to a leaf buffer (275.6 ps), the word gate's
+copy (318.7 ps) and two levels below the gate (376.6 ps):
+
+.. code-block:: text
+
+      1   16.2   21.6   19.4   45.1 ^ clkbuf_0__11302_/Y (BUFx12f_ASAP7_75t_SL)
+      1   17.5   24.0   34.5   79.6 ^ clkbuf_2_0_0__11302_/Y (BUFx12f_ASAP7_75t_SL)
+      6   82.0   71.8   46.9  126.5 ^ clkbuf_3_0_0__11302_/Y (BUFx16f_ASAP7_75t_SL)
+      3   36.6   46.1   62.5  189.0 ^ clkbuf_4_4_0__11302_/Y (BUFx12f_ASAP7_75t_SL)
+      5   34.0   40.7   41.0  229.9 ^ clkbuf_5_10__f__11302_/Y (BUFx12f_ASAP7_75t_SL)
+     20   68.6   75.0   45.7  275.6 ^ clkbuf_leaf_130__11302_/Y (BUFx12f_ASAP7_75t_SL)
+      1    2.5   17.0   43.1  318.7 ^ u_xbar.g_out[0].u_word_gate.u_icg_clone_7/GCLK (ICGx3_ASAP7_75t_SL)
+      3   16.9   22.2   21.5  340.2 ^ clkbuf_0_u_xbar_g_out_0__u_word_gate_u_icg_clone_7_gclk/Y (BUFx12f_ASAP7_75t_SL)
+      8   11.7   23.9   34.2  374.3 ^ clkbuf_leaf_1_u_xbar_g_out_0__u_word_gate_u_icg_clone_7_gclk/Y (BUFx8_ASAP7_75t_SL)
+
+The three levels whose nets cross the tile from north to south take 144
+ps, from 45.1 to 189.0 ps. The leaf buffer drives 20 loads at a 75 ps edge,
+so the gate copy takes 43.1 ps, and the gate and the two levels below it
+take 101 ps together. No single level is slow; the depth is: nine cells
+from the multiplexer to the register at 20 to 63 ps each.
+
+7 Trial T10: the tree step priced for the wide rule
+===================================================
+
+T10 tried the lever that section 4 leaves: a tree step that sizes its upper
+levels for the wide rule on M6 and M7. It starts from the placement of trial
+P1, which is run 19's netlist with the scan stitching of commit c52dd09,
+built on this machine on eight threads. P1 routed gives 382.4 ps on core_clk
+and 340.8 ps on link_clk at SS in func from the flow's extraction, 5.8 ps
+later on core_clk than run 19, since the new stitching moved the placement.
+
+T10a gave the tree step the wide rule's wire values before the tree was
+built: 2.37 ohm/um, the platform's M6 figure scaled from 0.032 to 0.16 um,
+and 0.29 fF/um, an estimate from the extraction rules' M6 table at 0.072 um
+spacing with the plate part scaled by the width, since the rules hold one
+width only (commit 0ca7742, TL_CLOCK_TRUNK_RC = 1 and TL_CLOCK_ROUTING = 1).
+The tree step built the same tree as P1, cell for cell: 3,085 core_clk
+buffers and a latency of 331.5 to 373.7 ps in its own report. It sizes its
+cells without the clock wire values given to it, so this way to the lever
+does not exist. T10a was stopped in the timing repair after the tree.
+
+T10b and T10c therefore give the wide rule to the tree as built and let
+the estimates see it (the trial script of commit 375c2fa, on P1's database
+after the tree step). T10b gives the rule and the M6 and M7 layers to the
+19 ungated core_clk nets whose loads are all tree buffers and which span 60
+um or more, as R4 did. T10c then has the router's tree evening step resize
+and balance the tree on the wide nets, the nearest thing to a tree step
+that sizes for them. The figures are the latest sink at SS in func.
+
+================================  ==========  ==========  ==========  ==========
+Step                              T10b core   T10b link   T10c core   T10c link
+================================  ==========  ==========  ==========  ==========
+Tree step, placement estimate     392.5       341.5       392.5       341.5
+Wide rule, placement estimate     348.9       341.5       348.9       341.5
+Tree evened on the wide nets      \-          \-          363.4       364.6
+Global routing                    397.1       382.6       425.2       401.3
+================================  ==========  ==========  ==========  ==========
+
+P1 without the rule reads 414.8 and 377.0 ps at its global routing stage
+and 382.4 and 340.8 ps routed. The placement estimate prices every clock
+wire at M5's values, so it reads the wide nets well but the leaves and
+gated nets on lower layers too fast; at global routing, where each net has
+its layers, the rule saves 17.7 ps on core_clk against P1, which with P1's
+32.4 ps from global routing to the routed extraction points to about 365
+ps routed, not 350. The evening step of T10c put a BUFx8 at the root
+where P1 has a BUFx12f and made both trees later. At global routing the
+latest core_clk sink of T10b comes through the root BUFx8 (35.8 ps), a
+BUFx24 loaded with 106.7 fF (54.4 ps), a BUFx16f with 79.3 fF (63.7 ps),
+and a leaf, a gate and two levels under it (183.3 ps): the wide nets
+shorten the wire part of the upper levels, but their capacitance loads the
+same buffers, and the levels at and below the gates stay as they were.
+
+T10 was not routed: at global routing neither variant puts core_clk near
+350 ps, and link_clk moved later in both. It is the tenth recorded attempt
+on core_clk insertion, which stays open (signoff/pending).
+
+8 Rebuilding the trials
+=======================
+
+The flow of release 1.2 holds neither the H-tree nor the wide rule (commit
+fe05a69). Each trial is rebuilt from the commit below with its settings on
+the make command line, from the placement named in section 1 or 7, on eight
+threads.
+
+=========  =====================================================================
+Trials     Commit and settings
+=========  =====================================================================
+H1 to H7   2594e7b, TL_HTREE_LEVELS, TL_HTREE_FANOUT, TL_HTREE_BRANCH_CELL,
+           TL_HTREE_WIDE_LEVELS, TL_HTREE_GATED and TL_HTREE_CLOCK_NETS as in
+           section 2
+R1 to R3   7b701ab, TL_CLOCK_TRUNK_SPAN = 0 for R1, TL_CLOCK_TRUNK_TREES =
+           "core_clk link_clk" for R1 and R2
+R4         896c0c5, TL_CLOCK_ROUTING = 1
+R5         225d0b8, the buffer list of the release
+T10a       0ca7742, TL_CLOCK_TRUNK_RC = 1 and TL_CLOCK_ROUTING = 1
+T10b, c    375c2fa, the trial script in the tool notes' folder with T10_EVEN 0
+           or 1, on the database after the tree step
+=========  =====================================================================
+
+9 What was not run
 ==================
 
 H1 and H2 were stopped after the clock tree, R1 and R3 after detailed
+routing, T10a in the repair after the tree, and T10b and T10c after global
 routing. Only H3 was measured by the layout report. No trial had a sign-off
 run, a scan shift bench or a power figure.
