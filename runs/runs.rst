@@ -59,13 +59,17 @@ T5    routed (trial)     8      158,208      -139.6 at       met        \-      
       in hand-off                            ECO)                                   both
 19    routed, sign-off   8      163,766      +24.2 (sign-    met        0           met,  not kept   40,197
       fail, crossings                        off)                                   both
+20    routed, sign-off   8      163,766      +16.5 (sign-    met        0           met,  not kept   \-        
+      running                                     off)                                   both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
 Detailed routing ended with no violation in runs 7 to 19. Run 18 is
 ``make signoff`` at commit 896c0c5, stopped during the hand-off views, and
 run 19 is release 1.1: ``make signoff`` at commit 225d0b8 through the
 hand-off views, then the whole sign-off run at commit aa57b06 on the same
-build, which failed on one crossings item (runs/, release 1.1). Run 16 is
+build, which failed on one crossings item (runs/, release 1.1). Run 20 is
+release 1.2: ``make signoff`` at commit b74a8ff from a clean clone, in one
+piece; its figures so far are in runs/, release 1.2. Run 16 is
 ``make signoff`` from a clean checkout at commit 5515b95, with the same
 databases as run 15. Run 17 is ``make signoff`` from a clean checkout at
 commit 3c8157e, with the same databases again, and its whole sign-off run
@@ -95,6 +99,9 @@ H1-R5  Clock tree trials                    H-tree and wide clock rule off; no B
 18-19  Release 1.1                          parser flag, tree cells without BUFx4f, 12 ps
                                             setup margin; crossings failed, stitching
                                             fixed
+T10    Clock tree trials                    tree step priced for the wide rule: not
+                                            routed, the flow cleaned of both trials
+20     Release 1.2                          crossings fixed and passed; the flow holds only what builds the release
 =====  ===================================  ==========================================
 
 Run 6 is the placement of the continuous integration at commit a5a9737,
