@@ -73,3 +73,45 @@ as the sign-off command printed them (notes left out):
    PASS  corners      11 of 11 items passed, 5968 s
    PASS  slack        39 of 39 items passed, 5973 s
    PASS  ir           2 of 2 items passed, 6676 s
+
+3 Mutant survivors
+==================
+
+Four mutants of the latest draw survive the testbench, the same in runs 19
+and 20 (the mutant check). Each is listed in the following table with the test, proof or
+reason that answers it. The proofs are in tests/formal
+(tests/formal/run.sh).
+
+======  ==========================================  =================================================
+Number  Mutant                                      Answer
+======  ==========================================  =================================================
+6       hold_load of input 3's data macro 1 stuck   Proof hold_load: the read hold register feeds the
+        at 1 (buffer control)                       output only at the edge after it is loaded
+                                                    anyway.
+13      scan_mode stuck at 0 at the clear hold of   The clock and reset unit bench
+        the core reset synchronizer (clk_rst)       (tests/unit/clk_rst_tb.sh) fails on it on every
+                                                    seed, and with the link clear hold tied low.
+                                                    The sign-off bench cannot catch it: at the
+                                                    tile's pins it only holds the core in reset for
+                                                    up to two more core_clk edges when the tile
+                                                    returns to func within two scan_clk edges of a
+                                                    reset in scan mode, which the tl_tile Interface
+                                                    Specification does not bound, and the bench may
+                                                    not look inside the design.
+15      hw_valid of input 1's parser stuck at 1 at  Proof header_write: rewriting the last committed
+        the header store's write enable             header puts the same word into a live slot, or
+                                                    any word into a free slot that is written again
+                                                    before it is read.
+100     bit 6 of link0's periodic credit-update     The tile still sends the limits of every class
+        counter inverted (link_tx)                  once in every 256 link cycles, 64 cycles earlier
+                                                    in each period counted from the end of the link
+                                                    reset, which a partner does not see. Both meet
+                                                    the interface's bound of one update of each
+                                                    class in every 512 link cycles, which the link
+                                                    partner model checks.
+======  ==========================================  =================================================
+
+The proof queue_tail, that a class queue reads its tail only after an
+enqueue has set it since reset, answers no survivor of this draw; the class
+queue mutants now drawn are caught by the testbench. Which mutants are
+drawn changes with the RTL.

@@ -59,8 +59,8 @@ T5    routed (trial)     8      158,208      -139.6 at       met        \-      
       in hand-off                            ECO)                                   both
 19    routed, sign-off   8      163,766      +24.2 (sign-    met        0           met,  not kept   40,197
       fail, crossings                        off)                                   both
-20    routed, sign-off   8      163,766      +16.5 (sign-    met        0           met,  not kept   \-        
-      running                                     off)                                   both
+20    routed, sign-off   8      163,766      +16.5 (sign-    met        0           met,  not kept   \-
+      running                                off)                                   both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
 Detailed routing ended with no violation in runs 7 to 19. Run 18 is
