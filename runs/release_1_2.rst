@@ -74,7 +74,71 @@ as the sign-off command printed them (notes left out):
    PASS  slack        39 of 39 items passed, 5973 s
    PASS  ir           2 of 2 items passed, 6676 s
 
-3 Mutant survivors
+The figures of the checks that had ended, from their reports: setup +16.5 ps at SS in func and +4,432.6
+ps in shift, hold +29.1, +17.9 and +5.6 ps at SS, TT and FF in both modes,
+a static drop of 1.65% on VDD and on VSS (an estimate, since the macros'
+power rests on their typical views), drc on 267 of the die's 1,333 windows
+with no marker beyond the 15 rules that stock blocks break, mutants 90% (27
+of 30) and 95% (19 of 20), and the rtl check with every compare point
+proved. The crossings check, which failed one item in run 19, passed all 8
+items: no synchronizer's first stage feeds a lockup latch, so the crossings
+row has left signoff/pending.
+
+3 Worst paths
+=============
+
+The worst paths of sign-off's timing in run 20 are excerpted below, from
+build/signoff/tl_tile/timing/MODE/CORNER/ (times in ns, the clock paths cut
+to the multiplexer and the clock pins).
+
+Setup at SS in func, +16.5 ps, an uplink header input port into its port
+register of the uplink parser (tlp_parser, input 4). The port's input delay
+counts from the reference register that the constraints pick near the mean
+clock arrival, here a data register of input 4's buffer control clocked at
+362.9 ps; the hold pad on the input takes 303.6 ps of the path:
+
+.. code-block:: text
+
+   Startpoint: up_rx_hdr[78] (input port clocked by core_clk)
+   Endpoint: g_input[4].u_parser.g_uplink.port_hdr[78]$_DFF_P_
+        0.0224 ^ u_clk_rst.u_core_clk_mux.u_mux/Y (AO22x2_ASAP7_75t_SL)
+        0.3629 ^ g_input[4].u_buf_ctrl.bo_data[241]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_R)
+        1.1729 v input external delay
+        1.4801   data arrival time
+        1.5545 ^ g_input[4].u_parser.g_uplink.port_hdr[78]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
+        1.4966   data required time
+        0.0165   slack (MET)
+
+Setup at SS in shift, +4,432.6 ps, from a stage register of link0's
+transmit unit (link_tx, link tree) into the lockup latch of chain 5.
+
+.. code-block:: text
+
+   Startpoint: g_link[0].u_link_tx.stage_data[88]$_DFF_P_ (clocked by scan_clk)
+   Endpoint: scan_lockup_5_5 (negative level-sensitive latch clocked by scan_clk)
+        0.7986 ^ g_link[0].u_link_tx.stage_data[88]$_DFF_P_/CLK (SDFHx2_ASAP7_75t_R)
+        1.0521   data arrival time
+        5.6947 v scan_lockup_5_5/CLK (DLLx2_ASAP7_75t_R)
+        5.4847   data required time
+        4.4326   slack (MET)
+
+Hold at FF, +5.6 ps in func and in shift, the same path: a slot register
+of input 3's parser (tlp_parser) into the write address of input 3's low
+header store macro (buf_ctrl, hdr_ram). The macro's clock pin hangs 47.7
+ps after the register's, and its hold time of 50 ps comes from the model's
+typical view, so the figure is an estimate:
+
+.. code-block:: text
+
+   Startpoint: g_input[3].u_parser.hw_slot[4]$_SDFFE_PP0P_
+   Endpoint: g_input[3].u_buf_ctrl.u_hdr_ram.u_macro_lo
+        0.2159 ^ g_input[3].u_parser.hw_slot[4]$_SDFFE_PP0P_/CLK (SDFHx1_ASAP7_75t_R)
+        0.3096 v g_input[3].u_buf_ctrl.u_hdr_ram.u_macro_lo/waddr_in[4] (fakeregfile_128x64)
+        0.2636 ^ g_input[3].u_buf_ctrl.u_hdr_ram.u_macro_lo/wclk (fakeregfile_128x64)
+        0.3039   data required time
+        0.0056   slack (MET)
+
+4 Mutant survivors
 ==================
 
 Four mutants of the latest draw survive the testbench, the same in runs 19
@@ -115,3 +179,17 @@ The proof queue_tail, that a class queue reads its tail only after an
 enqueue has set it since reset, answers no survivor of this draw; the class
 queue mutants now drawn are caught by the testbench. Which mutants are
 drawn changes with the RTL.
+
+5 What was not run
+==================
+
+At the time of this record run 20's sign-off run had not ended, so the
+following are not yet measured for release 1.2: the verdict, the checks
+exceptions, clocks, constrained, sdc, routing, goals and record,
+runs/signoff.csv, the wall time and largest process of ``make signoff``
+under ``/usr/bin/time -v`` and the machine's peak memory, make's exit
+status, and the steps that the recipe runs after the sign-off run: the
+layout report at SS, TT and FF in func and shift, the clock wire table, the
+clock network's share of the power at TT, the scan shift bench and the
+four-state reset check. The continuous integration was not run at commit
+b74a8ff. Trial T10 is recorded in runs/, clock tree trials.
