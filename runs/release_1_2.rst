@@ -40,11 +40,17 @@ in the flow's extraction with nothing changed.
 2 State at the time of this record
 ==================================
 
-At 18:30 UTC the whole sign-off run of run 20 had passed every check that
-had ended, crossings among them with 8 of 8 items, and the port audits of
-func and shift at SS were still running; exceptions, clocks, constrained,
-sdc, routing, goals and record had no verdict yet. The status lines so far,
-as the sign-off command printed them (notes left out):
+The whole sign-off run of run 20 passed every check up to ir, crossings
+among them with 8 of 8 items. Then the port audit of shift at SS ran into
+the sign-off command's time-out of 180 minutes (its configured patience of
+3 triples each time-out), and the four checks that read it, sdc,
+exceptions, constrained and clocks, ended in ERROR after 17,461 s. So run
+20 cannot give SIGNOFF PASS, and release 1.2 is not signed off. The audit
+of func at SS, started at 16:02, ended just inside the limit; the shift
+audit, started at 16:15, had checked 1,064 of its 2,066 ports a second
+time when it was stopped. In run 17 each audit took about two hours, so
+they ran half as fast again in run 20, for a cause not yet found. The
+status lines, as the sign-off command printed them (notes left out):
 
 .. code-block:: text
 
@@ -73,6 +79,10 @@ as the sign-off command printed them (notes left out):
    PASS  corners      11 of 11 items passed, 5968 s
    PASS  slack        39 of 39 items passed, 5973 s
    PASS  ir           2 of 2 items passed, 6676 s
+   ERROR sdc          0 of 1 items passed, 17461 s
+   ERROR exceptions   0 of 1 items passed, 17461 s
+   ERROR constrained  0 of 1 items passed, 17461 s
+   ERROR clocks       0 of 1 items passed, 17461 s
 
 The figures of the checks that had ended, from their reports: setup +16.5 ps at SS in func and +4,432.6
 ps in shift, hold +29.1, +17.9 and +5.6 ps at SS, TT and FF in both modes,
@@ -185,7 +195,7 @@ drawn changes with the RTL.
 
 At the time of this record run 20's sign-off run had not ended, so the
 following are not yet measured for release 1.2: the verdict, the checks
-exceptions, clocks, constrained, sdc, routing, goals and record,
+routing, goals and record,
 runs/signoff.csv, the wall time and largest process of ``make signoff``
 under ``/usr/bin/time -v`` and the machine's peak memory, make's exit
 status, and the steps that the recipe runs after the sign-off run: the
