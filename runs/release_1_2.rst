@@ -48,8 +48,8 @@ exceptions, constrained and clocks, ended in ERROR after 17,461 s. So run
 20 cannot give SIGNOFF PASS, and release 1.2 is not signed off. The audit
 of func at SS, started at 16:02, ended just inside the limit; the shift
 audit, started at 16:15, had checked 1,064 of its 2,066 ports a second
-time when it was stopped. In run 17 each audit took about two hours, so
-they ran half as fast again in run 20, for a cause not yet found. The
+time when it was stopped. In run 17 each audit took about two hours; in
+run 20 they took half as long again, for a cause not yet found. The
 status lines, as the sign-off command printed them (notes left out):
 
 .. code-block:: text
