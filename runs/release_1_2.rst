@@ -37,20 +37,20 @@ c52dd09: the same netlist, the same clock trees (3,085 core_clk and 544
 link_clk buffers) and the same ECO report, setup +15.3 ps and hold +6.3 ps
 in the flow's extraction with nothing changed.
 
-2 State at the time of this record
-==================================
+2 Verdict
+=========
 
-The whole sign-off run of run 20 passed every check up to ir, crossings
-among them with 8 of 8 items. Then the port audit of shift at SS ran into
-the sign-off command's time-out of 180 minutes (its configured patience of
-3 triples each time-out), and the four checks that read it, sdc,
-exceptions, constrained and clocks, ended in ERROR after 17,461 s. So run
-20 cannot give SIGNOFF PASS, and release 1.2 is not signed off. The audit
-of func at SS, started at 16:02, ended just inside the limit; the shift
-audit, started at 16:15, had checked 1,064 of its 2,066 ports a second
-time when it was stopped. In run 17 each audit took about two hours; in
-run 20 they took half as long again, for a cause not yet found. The
-status lines, as the sign-off command printed them (notes left out):
+The whole sign-off run of run 20 ended in SIGNOFF FAIL: 25 checks passed,
+crossings among them with 8 of 8 items, and four ended in ERROR. The port
+audit of shift at SS ran into the sign-off command's time-out of 180
+minutes (its configured patience of 3 triples each time-out), and the four
+checks that read it, sdc, exceptions, constrained and clocks, failed after
+17,461 s. So release 1.2 is not signed off. The audit of func at SS,
+started at 16:02, ended just inside the limit; the shift audit, started at
+16:15, had checked 1,064 of its 2,066 ports a second time when it was
+stopped. In run 17 each audit took about two hours; in run 20 they took
+half as long again, for a cause not yet found. The status lines, as the
+sign-off command printed them (notes left out):
 
 .. code-block:: text
 
@@ -83,8 +83,14 @@ status lines, as the sign-off command printed them (notes left out):
    ERROR exceptions   0 of 1 items passed, 17461 s
    ERROR constrained  0 of 1 items passed, 17461 s
    ERROR clocks       0 of 1 items passed, 17461 s
+   PASS  routing      6 of 6 items passed, 19632 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       18 figures were written to runs/signoff.csv, not compared
+   SIGNOFF FAIL tl_tile (not signed off): 25 passed; failed: clocks, sdc, constrained, exceptions; not applicable: frozen, antenna, levels, faults, record
 
-The figures of the checks that had ended, from their reports: setup +16.5 ps at SS in func and +4,432.6
+The figures of the checks that passed, from their reports: setup +16.5 ps at SS in func and +4,432.6
 ps in shift, hold +29.1, +17.9 and +5.6 ps at SS, TT and FF in both modes,
 a static drop of 1.65% on VDD and on VSS (an estimate, since the macros'
 power rests on their typical views), drc on 267 of the die's 1,333 windows
@@ -94,7 +100,61 @@ proved. The crossings check, which failed one item in run 19, passed all 8
 items: no synchronizer's first stage feeds a lockup latch, so the crossings
 row has left signoff/pending.
 
-3 Worst paths
+3 Figures of the project's own checks
+=====================================
+
+The recipe ran the project's checks after the sign-off run, on the same
+build. The layout report listed one missed target, core_clk insertion in
+func at SS, 383.9 ps against 350 ps. Its figures are listed below, at SS
+unless a column says otherwise.
+
+==========  ==========  ==========  ===========  ===============  ===========
+Tree        Insertion   TT / FF     Skew         Hold buffers     SLVT share
+==========  ==========  ==========  ===========  ===============  ===========
+core_clk    383.9 ps    308.9 /     47.0 ps      1,299.2 um2,     5.51%
+                        272.3 ps                 3.24%
+link_clk    341.7 ps    271.9 /     34.3 ps
+                        235.6 ps
+==========  ==========  ==========  ===========  ===============  ===========
+
+Hold in the layout report is +29.7, +18.4 and +6.2 ps at SS, TT and FF, the
+same in func and shift. The hold buffers by cause are 160.9 um2 on scan
+chains (budget 900), 279.1 on macro pins (300), 431.2 on domain crossings
+(500) and 428.0 on register and port paths (600). Utilization is 56.0% for
+standard cells and macros. The scan shift bench on the routed netlist
+passed, with 16 chains of 4,426 to 4,427 flops and the four
+reset-synchronizer flops on chains 1, 5 and 7. The four-state reset check
+passed.
+
+The clock network took 15.27 mW of 196.23 mW at TT on the sustained
+workload (7.78%), against 14.52 of 195.94 mW (7.41%) in release 1.0:
+core_clk's buffers 10.15 mW and gates 1.79 mW, link_clk's 2.97 and 0.36 mW.
+Every figure resting on the macros' power is an estimate. The clock wire
+of the upper core_clk levels is 13,135 um, 9,978 um of it on M6 and M7, at
+223 kohm and 2,153 fF summed over the nets; the leaves have 134,494 um, at
+3.51 Mohm and 23,055 fF (``make clock-wire-rc``, the platform's layer
+values).
+
+The latest core_clk sink is 383.9 ps at SS, 6.5 ps later than in run 19:
+the new stitching moved the placement, and the tree step built a new tree
+on it (runs/, clock tree trials, sections 6 and 7, for what limits it).
+
+4 Time and memory
+=================
+
+``make signoff`` ran from 13:54:21 (UTC) for 6 h 11 min 23 s under
+``/usr/bin/time -v`` and exited with status 2: the sign-off run failed, and
+the layout report listed the missed insertion. Synthesis, layout and the
+hand-off views took about 32 minutes, the sign-off run 5 h 27 min (19,632 s
+to its routing check), and the project's checks after it about 8 minutes.
+The largest process held 24.97 GB (``time -v``), the sign-off command's own
+by the sampler, which logged up to 23.8 GB for it. The machine peaked at
+37.1 GB in use at 19:11. runs/signoff.csv was written by the run with
+``--record`` but is not committed: the four checks in ERROR left out its
+timing-constraint figures, and a failed run is no record to compare with.
+The file stays that of run 17.
+
+5 Worst paths
 =============
 
 The worst paths of sign-off's timing in run 20 are excerpted below, from
@@ -148,7 +208,7 @@ typical view, so the figure is an estimate:
         0.3039   data required time
         0.0056   slack (MET)
 
-4 Mutant survivors
+6 Mutant survivors
 ==================
 
 Four mutants of the latest draw survive the testbench, the same in runs 19
@@ -190,16 +250,9 @@ enqueue has set it since reset, answers no survivor of this draw; the class
 queue mutants now drawn are caught by the testbench. Which mutants are
 drawn changes with the RTL.
 
-5 What was not run
+7 What was not run
 ==================
 
-At the time of this record run 20's sign-off run had not ended, so the
-following are not yet measured for release 1.2: the verdict, the checks
-routing, goals and record,
-runs/signoff.csv, the wall time and largest process of ``make signoff``
-under ``/usr/bin/time -v`` and the machine's peak memory, make's exit
-status, and the steps that the recipe runs after the sign-off run: the
-layout report at SS, TT and FF in func and shift, the clock wire table, the
-clock network's share of the power at TT, the scan shift bench and the
-four-state reset check. The continuous integration was not run at commit
-b74a8ff. Trial T10 is recorded in runs/, clock tree trials.
+The continuous integration was not run at commit b74a8ff. No fix for the
+audit's time-out was tried. Trial T10 is recorded in runs/, clock tree
+trials.
