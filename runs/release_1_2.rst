@@ -146,7 +146,7 @@ on it (runs/, clock tree trials, sections 6 and 7, for what limits it).
 ``/usr/bin/time -v`` and exited with status 2: the sign-off run failed, and
 the layout report listed the missed insertion. Synthesis, layout and the
 hand-off views took about 32 minutes, the sign-off run 5 h 27 min (19,632 s
-to its routing check), and the project's checks after it about 8 minutes.
+to its routing check), and the project's checks after it about 12 minutes.
 The largest process held 24.97 GB (``time -v``), the sign-off command's own
 by the sampler, which logged up to 23.8 GB for it. The machine peaked at
 37.1 GB in use at 19:11. runs/signoff.csv was written by the run with

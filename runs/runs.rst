@@ -59,8 +59,8 @@ T5    routed (trial)     8      158,208      -139.6 at       met        \-      
       in hand-off                            ECO)                                   both
 19    routed, sign-off   8      163,766      +24.2 (sign-    met        0           met,  not kept   40,197
       fail, crossings                        off)                                   both
-20    routed, sign-off   8      163,766      +16.5 (sign-    met        0           met,  not kept   \-
-      running                                off)                                   both
+20    routed, sign-off   8      163,766      +16.5 (sign-    met        0           met,  not kept   40,069
+      fail, time-out                         off)                                   both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
 Detailed routing ended with no violation in runs 7 to 19. Run 18 is
@@ -69,7 +69,8 @@ run 19 is release 1.1: ``make signoff`` at commit 225d0b8 through the
 hand-off views, then the whole sign-off run at commit aa57b06 on the same
 build, which failed on one crossings item (runs/, release 1.1). Run 20 is
 release 1.2: ``make signoff`` at commit b74a8ff from a clean clone, in one
-piece; its figures so far are in runs/, release 1.2. Run 16 is
+piece, whose sign-off run failed when its shift port audit ran into the
+time-out (runs/, release 1.2). Run 16 is
 ``make signoff`` from a clean checkout at commit 5515b95, with the same
 databases as run 15. Run 17 is ``make signoff`` from a clean checkout at
 commit 3c8157e, with the same databases again, and its whole sign-off run
@@ -101,7 +102,8 @@ H1-R5  Clock tree trials                    H-tree and wide clock rule off; no B
                                             fixed
 T10    Clock tree trials                    tree step priced for the wide rule: not
                                             routed, the flow cleaned of both trials
-20     Release 1.2                          crossings fixed and passed; the flow holds only what builds the release
+20     Release 1.2                          crossings fixed and passed; flow cleaned;
+                                            shift port audit timed out
 =====  ===================================  ==========================================
 
 Run 6 is the placement of the continuous integration at commit a5a9737,
