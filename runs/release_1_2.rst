@@ -49,7 +49,11 @@ checks that read it, sdc, exceptions, constrained and clocks, failed after
 started at 16:02, ended just inside the limit; the shift audit, started at
 16:15, had checked 1,064 of its 2,066 ports a second time when it was
 stopped. In run 17 each audit took about two hours; in run 20 they took
-half as long again, for a cause not yet found. The status lines, as the
+half as long again, for a cause not yet found. The audits of run 19, on
+release 1.1's layout, were as slow: when that run was cut off, about 1 h
+30 min after they started, func had checked 2,010 ports and shift 1,376
+in their first pass, and neither had begun the second. So the slowdown
+came with release 1.1 or before it, not with the stitching fix. The status lines, as the
 sign-off command printed them (notes left out):
 
 .. code-block:: text
