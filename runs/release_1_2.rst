@@ -257,6 +257,8 @@ drawn changes with the RTL.
 7 What was not run
 ==================
 
-The continuous integration was not run at commit b74a8ff. No fix for the
-audit's time-out was tried. Trial T10 is recorded in runs/, clock tree
+The continuous integration ran after run 20, from a clean clone at commit
+b74a8ff with an empty HOME: all six steps passed in 26 min 45 s
+(``bash .ci/run`` under ``/usr/bin/time -v``, exit status 0). No fix for
+the audit's time-out was tried. Trial T10 is recorded in runs/, clock tree
 trials.
