@@ -259,6 +259,50 @@ drawn changes with the RTL.
 
 The continuous integration ran after run 20, from a clean clone at commit
 b74a8ff with an empty HOME: all six steps passed in 26 min 45 s
-(``bash .ci/run`` under ``/usr/bin/time -v``, exit status 0). No fix for
-the audit's time-out was tried. Trial T10 is recorded in runs/, clock tree
+(``bash .ci/run`` under ``/usr/bin/time -v``, exit status 0). Trial T10 is recorded in runs/, clock tree
 trials.
+
+8 Port audit time
+=================
+
+The port audit of the sign-off command searches the paths from each input
+and to each output port, in each mode once before and once after the path
+exceptions are applied. A probe timed the same search in OpenROAD on a
+fresh build at commit 0f9468e (``make synth layout final-files``, 14 min,
+the layout of run 20), with the slow corner, the routed parasitics and the
+committed constraints of each mode, one session a mode on one thread, while
+other simulations and syntheses kept 6 to 9 cores busy. Each session timed
+``find_timing_paths -path_delay min_max -from PORT`` over the first 300
+inputs in func and 8 chosen inputs in shift, and ``-to PORT`` on 4 outputs.
+
+The table below gives what the timer holds and what a search costs.
+
+=================================  ==============  ==============
+Figure                             func            shift
+=================================  ==============  ==============
+Timing endpoints                   148,866         148,864
+Clock infos                        141,730         141,726
+Tags                               287,526         287,604
+Paths held                         12,414,010      20,828,989
+First full timing                  107 s           126 s
+Search from one input              1.4 to 2.7 s    1.9 to 2.4 s
+Search from core_rst_n             \-              6.9 s
+Search to one output               0 to 41 ms      0 to 41 ms
+=================================  ==============  ==============
+
+Over 280 inputs in a row the search in func took 2.1 to 2.5 s each, with
+no growth of tags or memory (4.6 GB). The timer holds about two clock
+infos for each of the tile's 71,000 clock sinks, which points to clock
+reconvergence pessimism removal under the 5% derates keeping each sink's
+clock path apart. Every search from an input, however small its cone,
+costs about 2 s, while a search to an output costs nothing. The 1,040
+inputs, searched twice, therefore take about 1 h 15 min to 1 h 35 min
+a mode on a quiet core, before the audit's other searches over all
+endpoints, and longer beside the router's checker, which shares the
+machine's memory bandwidth: the audits took about two hours in runs 16 and
+17 and over three in runs 19 and 20, on layouts of the same size.
+
+The audit's cost follows the design's size, not a fault in it, so the
+sign-off configuration's patience rises from 3 to 5 (a time-out of 300
+minutes), with the reason written beside it. The constraints and the
+design are unchanged.

@@ -4,8 +4,11 @@
 include = ["signoff/tl_tile.limits.toml", "signoff/bumps.toml"]
 design  = "design.json"
 
-# About 235,000 instances: every tool gets three times its usual time
-patience = 3
+# About 235,000 instances and 71,000 clock sinks: the port audit times each
+# of about 1,040 inputs twice a mode at about 2 s a search, so each audit
+# takes two to three and a half hours, and every tool gets five times its
+# usual time
+patience = 5
 
 # ============================================================================
 # Files from the flow
