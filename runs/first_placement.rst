@@ -69,3 +69,59 @@ register, which costs one link cycle of latency on transmit and no
 throughput. The scheduler's flag update is within the 62 ps allowed at this
 stage. The reset pin on the west edge uses most of its 1.0 ns bound to the
 far link, and the floorplan check found no fault on either placed design.
+
+5 Floorplan check
+=================
+
+The utilization item of the floorplan check judged its figure only on a
+floorplan DEF. The continuous integration gives it the placed DEF, so the
+item passed at any figure. It now takes the starting utilization from the
+placed DEF's cells that synthesis made, at their synthesized size with flops
+as scan flops, with the macros, over the core, and fails when that lies more
+than 1.5 points from 52%, the margin that the floorplan branch already had.
+On the netlist and placement of commit a5a9737, the RTL of run 6 rebuilt for
+this, the item reads 51.8%, the figure at which the outline was frozen.
+
+The figures below come from the steps of the continuous integration at
+commit 0f9468e on 4 threads, and from the bad input
+tests/cases/check_floorplan_grown_cells.tcl. That case adds copies of logic
+cells worth 5% of the synthesized cell area (19,434 cells, 1,778.9 um2) to
+the placed DEF and to its netlist. The case and the check on its output ran
+with the flow's command line of ``make ci-floorplan``, shortened to
+``make ... run`` below.
+
+.. code-block:: sh
+
+   make place PNR_THREADS=4
+   make export-stage STAGE=3_place PNR_THREADS=4
+   make ci-floorplan PNR_THREADS=4
+   make ... run RUN_SCRIPT=tests/cases/check_floorplan_grown_cells.tcl \
+     CHECK_DEF=build/export/3_place.def \
+     CHECK_NETLIST=build/pnr/results/asap7/tl_tile/base/1_2_yosys.v \
+     BAD_DEF=grown_cells.def BAD_NETLIST=grown_cells.v
+   make ... run RUN_SCRIPT=scripts/check_floorplan.tcl \
+     CHECK_DEF=grown_cells.def CHECK_NETLIST=grown_cells.v
+
+The item's figures before and after the change are listed in the following
+table.
+
+===================  ==========  ===============  ======  ======
+Input                Starting    After placement  Before  After
+===================  ==========  ===============  ======  ======
+Placed DEF           52.4%       53.9%            pass    pass
+Grown cells          53.8%       55.3%            pass    FAIL
+===================  ==========  ===============  ======  ======
+
+.. code-block:: text
+
+   FAIL: starting utilization 53.8%, target 52% within 1.5 points, 55.3% after placement (55.6% with taps)
+   check_floorplan: 1 failed
+
+Every other item passed on the grown cells. The moved-pin and cut-supply
+cases still fail on their own items alone, with the utilization item at
+52.4%. The netlist of commit 0f9468e has 163,766 cells against 158,208 in
+run 6, so its starting utilization is 52.4%, not the 51.8% of the frozen
+outline, and stays within the margin. A netlist of another RTL shares most
+instance names with the DEF. Run 6's netlist on this DEF read 51.2% and
+passed, so the item relies on the continuous integration giving it the
+netlist of the same build.

@@ -1,9 +1,11 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.tcl    Floorplan, pin and scan targets on a DEF
 # ----------------------------------------------------------------------------
-# Run in the flow's environment, with the DEF in CHECK_DEF:
+# Run in the flow's environment, with the DEF in CHECK_DEF and the
+# synthesized netlist in CHECK_NETLIST:
 #   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk run \
-#     RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_DEF=placed.def
+#     RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_DEF=placed.def \
+#     CHECK_NETLIST=1_2_yosys.v
 # A floorplan DEF (no placed cells) is held to the outline and macro targets,
 # a placed one also to the pin and scan targets.
 
@@ -20,14 +22,14 @@ proc pass {message} {
 # Inputs
 # ============================================================================
 
-foreach name {CHECK_DEF TECH_LEF SC_LEF TL_TARGET_UTILIZATION TL_ASPECT_RATIO TL_MACRO_HALO
+foreach name {CHECK_DEF CHECK_NETLIST TECH_LEF SC_LEF TL_TARGET_UTILIZATION TL_ASPECT_RATIO TL_MACRO_HALO
               MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_V} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL: $name is not set; run the check in the flow's environment"
     exit 1
   }
 }
-foreach file [list $::env(CHECK_DEF) $::env(TECH_LEF) {*}$::env(SC_LEF) {*}[expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]] {
+foreach file [list $::env(CHECK_DEF) $::env(CHECK_NETLIST) $::env(TECH_LEF) {*}$::env(SC_LEF) {*}[expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]] {
   if {![file readable $file]} {
     puts "FAIL: cannot read $file"
     exit 1
@@ -109,12 +111,58 @@ set tap_area   [area_of $taps]
 set core_area  [expr {$core_w * $core_h}]
 set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
 set with_taps   [expr {100.0 * ($cell_area + $macro_area + $tap_area) / $core_area}]
-if {$is_placed} {
-  pass [format "utilization after placement %.1f%% (%.1f%% with taps)" $utilization $with_taps]
-} elseif {abs($utilization - $::env(TL_TARGET_UTILIZATION)) > 1.5} {
-  fail [format "utilization at the floorplan %.1f%%, target %s%%" $utilization $::env(TL_TARGET_UTILIZATION)]
+
+# Synthesized master of each cell, by instance name
+set netlist [open $::env(CHECK_NETLIST)]
+set text [read $netlist]
+close $netlist
+set statements [regexp -all -line {^\s*\);\s*$} $text]
+array set synthesized {}
+foreach {line master name} [regexp -all -inline -line {^  (\S+) \\?(\S+) +\($} $text] {
+  set synthesized($name) $master
+}
+unset text
+if {$statements == 0 || [array size synthesized] != $statements} {
+  fail "netlist $::env(CHECK_NETLIST): [array size synthesized] instances read of $statements"
+}
+
+# Only cells that synthesis made count, at their synthesized size with flops
+# as scan flops, so buffers and resizing from repair leave the figure as is
+set start_area 0.0
+set unknown    0
+foreach inst $cells {
+  set name [string map {\\ {}} [$inst getName]]
+  if {![info exists synthesized($name)]} {
+    continue
+  }
+  set master [[ord::get_db] findMaster $synthesized($name)]
+  if {$master eq "NULL"} {
+    incr unknown
+    continue
+  }
+  if {[string match DFFHQNx* [$master getName]]} {
+    set twin [[ord::get_db] findMaster [string map {DFFHQN SDFH} [$master getName]]]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
+  set start_area [expr {$start_area + double([$master getWidth]) * [$master getHeight]}]
+}
+set start_area [expr {$start_area / ($dbu * $dbu)}]
+if {$unknown > 0} {
+  fail "$unknown synthesized cells have no master in the LEFs"
+}
+
+set target    $::env(TL_TARGET_UTILIZATION)
+set tolerance 1.5
+set starting  [expr {100.0 * ($start_area + $macro_area) / $core_area}]
+set stage     [expr {$is_placed ? "after placement" : "at the floorplan"}]
+set message   [format "starting utilization %.1f%%, target %s%% within %s points, %.1f%% %s (%.1f%% with taps)" \
+                   $starting $target $tolerance $utilization $stage $with_taps]
+if {abs($starting - $target) > $tolerance} {
+  fail $message
 } else {
-  pass [format "utilization at the floorplan %.1f%% (%.1f%% with taps), target %s%%" $utilization $with_taps $::env(TL_TARGET_UTILIZATION)]
+  pass $message
 }
 
 # ============================================================================
