@@ -232,7 +232,7 @@ The findings are listed in the following table.
      - When the partner's ready falls, the tile's ready falls one link cycle
        later and the session ends. Grants to that link stop, its egress path
        and TX FIFO are flushed, counting restarts from zero, and partner
-       updates are dropped for 5 link cycles.
+       updates are dropped for 6 link cycles.
      - +test=partner_reset in mid-traffic. The link unit bench.
    * - L1
      - The tile may transmit while its own ready is low. A partner reset drops

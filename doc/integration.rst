@@ -133,9 +133,10 @@ link_rst_n       10 link_clk cycles (10 ns)
 linkK_tx_ready   1 link_clk cycle
 ===============  ====================================
 
-tile_id must be stable while core_rst_n is low and after. In scan mode the
+tile_id may change only while core_rst_n is low. In scan mode the
 synchronizers are bypassed, the resets reach their logic directly, and the
-minimum lengths are counted in scan_clk cycles.
+minimum lengths are counted in scan_clk cycles (tl_tile Interface
+Specification, section 2.2).
 
 7 Scan
 ======

@@ -67,8 +67,9 @@ change the contents of the chains.
 
 While scan_mode is 1 and scan_en is 0, as in the capture cycles of a scan
 test, the tile works as in functional mode with both clock trees on scan_clk,
-and each reset pin reaches its logic without a synchronizer. The minimum reset
-lengths of section 11.5 are then counted in scan_clk cycles.
+and each reset pin reaches its logic without a synchronizer. R still falls at
+the third scan_clk edge after core_rst_n falls. The minimum reset lengths of
+section 11.5 are then counted in scan_clk cycles.
 
 2.3 Link receive
 ----------------
@@ -408,8 +409,10 @@ In the tile's receive direction the following rules hold.
   R falls is discarded without a count.
 * Complete TLPs that were taken before R fell stay in the tile and are
   forwarded, except when R fell because of a core reset.
-* When R falls the tile's granted limits restart from zero. Every update that
-  the tile sends in a cycle with R low belongs to the new session.
+* When R falls the tile's granted limits restart from zero. A reset while R
+  is low restarts them from zero again, so these limits can fall, and the
+  partner takes each one as it comes. Every update that the tile sends in a
+  cycle with R low belongs to the new session.
 
 In the tile's transmit direction the following rules hold.
 
@@ -424,11 +427,13 @@ In the tile's transmit direction the following rules hold.
   session is on the pins about 15 link cycles after R rises, in simulation.
 * Partner limits are zero at the start of the transmit session. The tile drops
   every partner update that it samples at the link_clk edge at which R falls
-  or at which it samples P low, and at the 4 edges that follow, 5 link cycles
-  in all. It keeps every other update that it takes (section 11.5), and the
-  newest one of each class is used once it has crossed into the core clock
-  domain. The partner repeats its limits (section 5.3), so the tile learns them
-  after a restart.
+  or at which it first samples P low after P was high, and at the 4 edges
+  that follow each of them. That is 5 link cycles when R falls alone, and 6
+  when P falls, since R then falls one edge later. It keeps every other
+  update that it takes (section 11.5), also those sampled while P stays low.
+  The newest one of each class is used once it has crossed into the core
+  clock domain. The partner repeats its limits (section 5.3), so the tile
+  learns them after a restart.
 * A TLP that is on the pins when a core reset asserts is finished whole. A TLP
   that is on the pins when P falls is cut, and is never finished. The half
   driven from the link_clk edge at which the tile samples P low already has
@@ -612,7 +617,8 @@ DW0    [22:20]   TC of the request
 DW0    [13:12]   Attr of the request
 DW0    [9:0]     Length 1 for CplD, 0 for Cpl
 DW1    [31:24]   Completer bus, the request's DW2[31:24] for a configuration
-                 request and 0 for any other
+                 request (Type 00100 or 00101, whatever its Fmt) and 0 for
+                 any other
 DW1    [23:19]   Completer device {2'b00, tile_id}
 DW1    [15:13]   Status 000 (SC) or 001 (UR)
 DW1    [11:0]    Byte count 4
@@ -770,8 +776,10 @@ and no completion is made for them. At the ports:
 * up_rx_ready, up_tx_valid and up_tx_cr_valid fall at the first core_clk edge
   after core_rst_n falls, which cuts a TLP on up_tx
 * every R falls as section 5.1 gives, every link session ends, and a TLP on
-  a link's transmit pins is finished whole
+  a link's transmit pins is finished whole. While R is still high a link may
+  start a TLP that is whole in its transmit FIFO, and finishes it
 * a TLP arriving on a link or on the uplink is discarded
+* the link sides keep taking partner updates as section 5.1 gives
 * after the reset, every port grants its initial credits and raises its ready
   as in section 5
 
@@ -889,7 +897,7 @@ address or resource, or states that the order is free.
      - They are sent once R is high and the transmit session has started
        (section 5.1), within the partner's limits of the new session.
    * - A partner update and R or P falling
-     - An update sampled in the 5 link cycles of section 5.1 is dropped, and
+     - An update sampled in the 5 or 6 link cycles of section 5.1 is dropped, and
        any other update is kept. The partner repeats its limits.
    * - up_rx_ready rises while the fabric has TLPs waiting
      - The tile takes a beat from the first cycle with up_rx_ready high.

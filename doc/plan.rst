@@ -697,12 +697,13 @@ cleared copy would show a stale acknowledge.
 A core reset clears every input buffer, queue, window, counter and register.
 It drops up_rx_ready and the uplink valids at the first core edge, and every
 linkK_rx_ready at the third link edge after core_rst_n falls, or the fourth
-when the first synchronizer flop goes metastable. The link side of link_tx
-finishes the TLP on its pins, and the TX FIFO is then flushed, so a running
-link never sees a fragment. The link sides keep running, but ignore the link
-input pins while linkK_rx_ready is low. After the reset every input grants
-its initial credits and raises its ready, and every link's transmit session
-restarts once its linkK_rx_ready is high.
+when the first synchronizer flop goes metastable. Until linkK_rx_ready falls
+the link side of link_tx may still start a TLP that is whole in its TX FIFO.
+It finishes the TLP on its pins, and the TX FIFO is then flushed, so a running
+link never sees a fragment. The link sides keep running, but ignore the TLP
+halves on the link input pins while linkK_rx_ready is low. After the reset
+every input grants its initial credits and raises its ready, and every link's
+transmit session restarts once its linkK_rx_ready is high.
 
 9.3 Link reset alone
 --------------------
@@ -759,7 +760,7 @@ in the tile, and rx_restart can follow R by up to 8 core cycles more.
 
 The partner may send updates of the ended session until two link cycles after
 it samples R low. The tile therefore drops partner updates for 5 link cycles
-after R or P falls. It sends no update of the ended session in a cycle with R
+after R falls, and for 6 after P falls, since R then falls one edge later. It sends no update of the ended session in a cycle with R
 low, and it sends the updates of the new session while R is still low, so
 that R can rise.
 
@@ -810,7 +811,7 @@ Minimum linkK_tx_ready low, link cycles                              4          
 linkK_rx_ready low after linkK_tx_ready is sampled low, link cycles  4 at most    1
 linkK_rx_ready low after core_rst_n low, link cycles                 4 at most    3, or 4 at most
 Transmit session start after linkK_rx_ready rises, link cycles       64 at most   about 14 (13.2 ns)
-Partner updates dropped after either ready falls, link cycles        \-           5
+Partner updates dropped after either ready falls, link cycles        \-           5, or 6 after P
 ===================================================================  ===========  ===============
 
 10 Floorplan
