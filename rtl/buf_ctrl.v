@@ -253,9 +253,10 @@ module buf_ctrl (
     wire [31:0]  req_dw2   = hdr_rdata[95:64];
     wire [31:0]  req_dw3   = hdr_rdata[127:96];
     wire         req_cfg   = (req_dw0[28:25] == 4'b0010);
+    wire         req_read  = (req_dw0[28:25] == 4'b0000) & ~req_dw0[30];
     wire [4:0]   req_low   = req_dw0[29] ? req_dw3[6:2] : req_dw2[6:2];
     wire [7:0]   completer = req_cfg ? req_dw2[31:24] : 8'd0;
-    wire [6:0]   lower     = req_cfg ? 7'd0 : {req_low, 2'b00};
+    wire [6:0]   lower     = req_read ? {req_low, 2'b00} : 7'd0;
     wire [31:0]  ur_dw0    = {3'b000, 5'b01010, 1'b0, req_dw0[22:20], 4'd0, 2'd0, req_dw0[13:12], 2'd0, 10'd0};
     wire [31:0]  ur_dw1    = {completer, 2'b00, tile_id, 3'b000, 3'b001, 1'b0, 12'd4};
     wire [31:0]  ur_dw2    = {req_dw1[31:16], req_dw1[15:8], 1'b0, lower};

@@ -1,7 +1,9 @@
 // ----------------------------------------------------------------------------
 // slot_alloc.v    Buffer slot allocation and credit advertisement
 // ----------------------------------------------------------------------------
-module slot_alloc (
+module slot_alloc #(
+    parameter UPLINK = 0
+) (
     input              clk,
     input              rst_n,
     input              restart,
@@ -152,7 +154,9 @@ module slot_alloc (
     end
 
     // Data credits that keep data_adv at eight per header credit. After a
-    // TLP over 128 bytes this is more than 8, which a link limit carries.
+    // TLP over 128 bytes this is more than 8. A link limit carries them all.
+    // An uplink header beat carries 8 and data_adv counts only those, so the
+    // rest shows as a shortfall that data-only beats return.
     function [8:0] data_grant;
         input [5:0] header_credits;
         input [8:0] data_credits;
@@ -169,6 +173,21 @@ module slot_alloc (
         end
     endfunction
 
+    // Data credits short of eight per header credit, max(0, 8a - b)
+    function [8:0] data_shortfall;
+        input [5:0] header_credits;
+        input [8:0] data_credits;
+        reg   [9:0] missing;
+        begin
+            missing = {1'b0, header_credits, 3'b000} - {1'b0, data_credits};
+            if (missing[9]) begin
+                data_shortfall = 9'd0;
+            end else begin
+                data_shortfall = missing[8:0];
+            end
+        end
+    endfunction
+
     wire [8:0]   grant_0 = data_grant(advertised[0], data_adv[0]);
     wire [8:0]   grant_1 = data_grant(advertised[1], data_adv[1]);
     wire [8:0]   grant_2 = data_grant(advertised[2], data_adv[2]);
@@ -176,9 +195,16 @@ module slot_alloc (
                            (pick == 2'd1) ? grant_1 :
                                             grant_2;
 
-    // An uplink beat carries at most 8 data credits, which is enough after
-    // any TLP of up to 128 bytes.
+    // An uplink header beat carries at most 8 data credits
     wire [3:0]   beat_data = (grant > 9'd8) ? 4'd8 : grant[3:0];
+
+    // Uplink data-only beat
+    wire [8:0]   data_short [0:2];
+    wire [2:0]   owing;
+    wire         settle       = ~offer & (|owing);
+    wire [1:0]   settle_class = owing[0] ? 2'd0 : owing[1] ? 2'd1 : 2'd2;
+    wire [8:0]   settle_short = owing[0] ? data_short[0] : owing[1] ? data_short[1] : data_short[2];
+    wire [2:0]   settle_data  = (settle_short > 9'd7) ? 3'd7 : settle_short[2:0];
 
     // Events of this cycle by class
     wire [1:0]   frees          = {1'b0, drop_free_valid} + {1'b0, read_free_valid};
@@ -195,15 +221,20 @@ module slot_alloc (
             wire       offer_hit  = offer & (pick == c);
             wire       free_drop  = drop_free_valid & (drop_free_class == c);
             wire       free_read  = read_free_valid & (read_class == c);
+            wire       settle_hit = settle & (settle_class == c);
             wire [8:0] own_grant  = data_grant(advertised[c], data_adv[c]);
+            wire [8:0] own_beat   = (own_grant > 9'd8) ? 9'd8 : own_grant;
             wire [8:0] data_left  = (data_adv[c] < alloc_dcred) ? 9'd0 : data_adv[c] - alloc_dcred;
             wire [8:0] data_after = alloc_hit ? data_left : data_adv[c];
-            wire [8:0] data_more  = data_after + own_grant;
+            wire [8:0] data_more  = data_after + (UPLINK ? own_beat : own_grant);
+            wire [8:0] data_owed  = data_after + {6'd0, settle_data};
             wire [5:0] adv_after  = advertised[c] - {5'd0, paid};
             wire [7:0] held_base  = restart ? held[c] - {2'd0, advertised[c]} : held[c];
             wire [7:0] held_after = held_base + {7'd0, unpaid[c]} - {7'd0, free_drop} - {7'd0, free_read};
 
-            assign unpaid[c] = alloc_hit & ~paid;
+            assign unpaid[c]     = alloc_hit & ~paid;
+            assign data_short[c] = data_shortfall(advertised[c], data_adv[c]);
+            assign owing[c]      = UPLINK & (data_short[c] != 9'd0);
 
             always @(posedge clk) begin
                 if (!rst_n) begin
@@ -220,7 +251,13 @@ module slot_alloc (
                         reached[c]    <= 1'b0;
                     end else begin
                         advertised[c] <= offer_hit ? adv_after + 6'd1 : adv_after;
-                        data_adv[c]   <= offer_hit ? data_more : data_after;
+                        if (offer_hit) begin
+                            data_adv[c] <= data_more;
+                        end else if (settle_hit) begin
+                            data_adv[c] <= data_owed;
+                        end else begin
+                            data_adv[c] <= data_after;
+                        end
                         // Done once nothing more can be offered, so that a
                         // restart with occupied slots still raises ready
                         if (!eligible[c]) begin
@@ -247,23 +284,41 @@ module slot_alloc (
     assign adv_init_done = &reached;
 
     // ------------------------------------------------------------------------
-    // Credit return and cumulative limits, one cycle behind the offer
+    // Uplink credit beats, one cycle behind the offer
     // ------------------------------------------------------------------------
-    reg  [7:0]   hdr_limit  [0:2];
-    reg  [11:0]  data_limit [0:2];
-    reg  [8:0]   cr_grant;
-
+    // A header beat has cr_data 0 to 8, a data-only beat 9 to 15 for 1 to 7
+    // data credits. Data-only beats take the cycles without an offer, lowest
+    // class first.
     always @(posedge clk) begin
         if (!rst_n || restart) begin
             cr_valid <= 1'b0;
             cr_class <= 2'd0;
             cr_data  <= 4'd0;
-            cr_grant <= 9'd0;
         end else begin
-            cr_valid <= offer;
-            cr_class <= pick;
-            cr_data  <= beat_data;
-            cr_grant <= grant;
+            cr_valid <= offer | settle;
+            cr_class <= offer ? pick : settle_class;
+            cr_data  <= offer ? beat_data : {1'b1, settle_data};
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Cumulative limits, one cycle behind the offer
+    // ------------------------------------------------------------------------
+    reg  [7:0]   hdr_limit  [0:2];
+    reg  [11:0]  data_limit [0:2];
+    reg          offer_valid;
+    reg  [1:0]   offer_class;
+    reg  [8:0]   offer_data;
+
+    always @(posedge clk) begin
+        if (!rst_n || restart) begin
+            offer_valid <= 1'b0;
+            offer_class <= 2'd0;
+            offer_data  <= 9'd0;
+        end else begin
+            offer_valid <= offer;
+            offer_class <= pick;
+            offer_data  <= grant;
         end
     end
 
@@ -273,9 +328,9 @@ module slot_alloc (
                 if (!rst_n || restart) begin
                     hdr_limit[c]  <= 8'd0;
                     data_limit[c] <= 12'd0;
-                end else if (cr_valid && cr_class == c) begin
+                end else if (offer_valid && offer_class == c) begin
                     hdr_limit[c]  <= hdr_limit[c] + 8'd1;
-                    data_limit[c] <= data_limit[c] + {3'd0, cr_grant};
+                    data_limit[c] <= data_limit[c] + {3'd0, offer_data};
                 end
             end
 

@@ -467,7 +467,9 @@ module tl_tile (
                 .ur_event        (ur_inc[i])
             );
 
-            slot_alloc u_slot_alloc (
+            slot_alloc #(
+                .UPLINK (i == 4)
+            ) u_slot_alloc (
                 .clk             (core_clk_tree),
                 .rst_n           (core_rst_sync_n),
                 .restart         (in_restart),

@@ -438,6 +438,10 @@ module tlp_parser #(
     wire         r1_fmt_ok  = r1_mem | (r1_msg ? r1_fmt[0] : ~r1_fmt[0]);
     wire         r1_bad     = r1_fmt[2] | ~r1_known | ~r1_fmt_ok | (r1_fmt[1] & length_bad(r1_length));
 
+    // Lower address of a completion, from a memory read alone
+    wire         r1_mem_read = (r1_type[4:1] == 4'b0000) & ~r1_fmt[1];
+    wire [4:0]   r1_low      = r1_fmt[0] ? r1_dw3[6:2] : r1_dw2[6:2];
+
     wire [3:0]   r1_mem_hit;
     wire [3:0]   r1_bus_hit;
 
@@ -539,7 +543,7 @@ module tlp_parser #(
         r2_mem_hit <= r1_mem_hit;
         r2_bus_hit <= r1_bus_hit;
         r2_payload <= r1_payload;
-        r2_lower   <= r1_fmt[0] ? r1_dw3[6:2] : r1_dw2[6:2];
+        r2_lower   <= r1_mem_read ? r1_low : 5'd0;
     end
 
     // Ends of TLPs, two cycles late, so that the last beat is staged
@@ -641,7 +645,7 @@ module tlp_parser #(
     wire [31:0]  r2_dw2    = r2_hdr[95:64];
     wire [2:0]   status    = tile_request ? 3'b000 : 3'b001;
     wire [7:0]   completer = r2_cfg ? r2_dw2[31:24] : 8'd0;
-    wire [6:0]   lower     = r2_cfg ? 7'd0 : {r2_lower, 2'b00};
+    wire [6:0]   lower     = {r2_lower, 2'b00};
     wire [31:0]  cpl_dw0   = {with_data ? 3'b010 : 3'b000, TYPE_CPL, 1'b0, r2_hdr[22:20], 4'd0, 2'd0, r2_hdr[13:12], 2'd0, with_data ? 10'd1 : 10'd0};
     wire [31:0]  cpl_dw1   = {completer, 2'b00, tile_id, 3'b000, status, 1'b0, 12'd4};
     wire [31:0]  cpl_dw2   = {r2_dw1[31:16], r2_dw1[15:8], 1'b0, lower};
