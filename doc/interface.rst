@@ -150,7 +150,7 @@ up_tx_hdr            out   128    core_clk  TLP header, valid with up_tx_sop
 up_tx_data           out   256    core_clk  Payload beat
 up_tx_cr_valid       out   1      core_clk  One credit beat from the tile for the fabric's up_rx direction
 up_tx_cr_class       out   2      core_clk  Class of the credit beat (0 P, 1 NP, 2 CPL)
-up_tx_cr_data        out   4      core_clk  Data credits of the beat, 0 to 8, 16-byte units
+up_tx_cr_data        out   4      core_clk  Data credits of the beat, 16-byte units, coded as section 4.2 gives
 ===================  ====  =====  ========  ==============================================
 
 2.7 Port timing
@@ -317,18 +317,32 @@ some link cycles to cross into the core clock domain before it is used.
 4.2 Uplink credits
 ------------------
 
-Credits on the uplink are increments. Each cycle with ``cr_valid`` gives one
-header credit and ``cr_data`` data credits (0 to 8) of class ``cr_class``. A
-beat with class 3 is ignored. The fabric sends a TLP of class c only when it
-holds one header credit and the TLP's data credits of class c, and the tile
-does the same with the credits from up_rx_cr. The tile sends at most one credit
-beat per cycle.
+Credits on the uplink are increments, each carried by a credit beat of one
+cycle. A beat with class 3 is ignored. The fabric sends a TLP of class c only
+when it holds one header credit and the TLP's data credits of class c, and the
+tile does the same with the credits from up_rx_cr.
 
-The tile counts an up_rx_cr beat sampled at a core_clk edge when up_rx_ready
-is high after that edge. Its uplink credit counters stay at zero while
-up_rx_ready is low, so every other beat is lost. The tile sums the beats of
-each class into limits modulo 256 and 4096 and checks them as in section 4.1,
-and rule 11 of section 5.3 holds for the fabric as well.
+Each up_rx_cr beat gives one header credit and up_rx_cr_data data credits (0
+to 8) of class up_rx_cr_class. The tile counts an up_rx_cr beat sampled at a
+core_clk edge when up_rx_ready is high after that edge. Its uplink credit
+counters stay at zero while up_rx_ready is low, so every other beat is lost.
+The tile sums the beats of each class into limits modulo 256 and 4096 and
+checks them as in section 4.1, and rule 11 of section 5.3 holds for the fabric
+as well.
+
+The tile sends at most one up_tx_cr beat per cycle. The credits of class
+up_tx_cr_class that a beat gives follow from up_tx_cr_data, as listed in the
+following table.
+
+=============  ==============  ===================================
+up_tx_cr_data  Header credits  Data credits
+=============  ==============  ===================================
+0 to 8         1               up_tx_cr_data
+9 to 15        0               up_tx_cr_data - 8, that is 1 to 7
+=============  ==============  ===================================
+
+A beat of the second kind is a data-only beat. The tile sends data-only beats
+only after a TLP charged with more than 8 data credits (section 4.3).
 
 4.3 Credits the tile grants
 ---------------------------
@@ -346,19 +360,36 @@ grants a new header credit of class c when all of the following hold:
   reservation of every other class c', that is free slots - sum of a - 1 >=
   sum over c' other than c of max(0, 8 - o\ :sub:`c'` - a\ :sub:`c'`)
 
-Each new header credit carries max(0, 8(a\ :sub:`c` + 1) - b\ :sub:`c`) data
-credits. The tile grants at most one new credit per core cycle on each input.
-On a link this raises the header limit by one and the data limit by the data
-credits. On the uplink it is one up_tx_cr beat.
+Each new header credit comes with max(0, 8(a\ :sub:`c` + 1) - b\ :sub:`c`)
+data credits. The tile grants at most one new header credit per core cycle
+on each input. On a link this raises the header limit by one and the data
+limit by all of these data credits. On the uplink it is one header credit
+beat on up_tx_cr, which carries at most 8 of them (section 4.2).
 
-From the sender's side, the following invariants then hold at every moment
-for each class:
+On the uplink the tile also grants data credits without a header credit. In
+each core cycle without a header credit beat in which b\ :sub:`c` is less
+than 8a\ :sub:`c` in some class, it sends one data-only beat (section 4.2)
+of min(7, 8a\ :sub:`c` - b\ :sub:`c`) data credits for the lowest such
+class. A TLP with a Length of 0, sent with 32 header and 256 data credits of
+its class and nothing after it, is thus answered with one header credit beat
+of 8 data credits and 36 data-only beats of 248 in all, in consecutive cycles
+when no other header credit is due.
+
+From the sender's side, the following invariants then hold for each class:
 
 * the held header credits are at most 32 and the held data credits at most 256
 * the held data credits are at least eight times the held header credits, so
   any TLP up to 128 bytes can be sent with any header credit
 * every class has 8 slots reserved, and the other 104 slots are shared, so a
   class whose TLPs hold fewer than 8 slots always gets credits up to that number
+
+The first and the third hold at every moment. The second holds at every
+moment except after a TLP charged with more than 8 data credits, which is
+malformed (section 3.3). On the uplink it holds again once the data-only
+beats have made up the difference, whether or not a slot is free. On a link
+it holds again with the next header credit of the class, which waits for a
+free slot while the input buffer is full. Once its buffer is empty, an input
+again grants 32 header and 256 data credits in each class.
 
 At the start of a session the tile grants credits by the rule above, in any
 class order, until the rule can grant nothing more in any class, and it raises
@@ -624,9 +655,10 @@ DW1    [15:13]   Status 000 (SC) or 001 (UR)
 DW1    [11:0]    Byte count 4
 DW2    [31:16]   Requester ID, the request's DW1[31:16]
 DW2    [15:8]    Tag, the request's DW1[15:8]
-DW2    [6:0]     Lower address, 0 for a configuration request, otherwise
-                 {address[6:2], 2'b00} taken from DW2 of a 3 DW header or
-                 DW3 of a 4 DW header
+DW2    [6:0]     Lower address, {address[6:2], 2'b00} for a memory read (MRd
+                 and MRdLk, Type 0000x without data) with the address from
+                 DW2 of a 3 DW header or DW3 of a 4 DW header, and 0 for
+                 every other request
 =====  ========  ==========================================================
 
 The data DW of a CplD holds the register value with register bit n in payload

@@ -446,6 +446,23 @@ backed by 8 data credits, 256 per class, which is one largest TLP for every
 header credit. These stay far within the 128 header and 2048 data credits
 that the modulo rule of the cumulative limits allows.
 
+slot_alloc keeps, for each class, the header credits a and the data credits b
+that it has granted and that are not yet used, in 6 and 9 bits, and grants
+credits by the rule of the tl_tile Interface Specification, section 4.3. A
+TLP of up to 128 bytes takes at most 8 data credits, so b stays at 8a or more
+and a new header credit needs at most 8. A malformed TLP is charged as its
+sender counts it, up to 256 data credits for a Length of 0, and leaves b
+below 8a. A link limit then takes the whole grant of the next header credit,
+up to 256, in its 12-bit data limit. On the uplink, b counts only what the
+credit beats carry. slot_alloc of the uplink input forms the shortfall
+max(0, 8a - b) of each class from the same registers as the grant, and in
+each cycle without a header credit it loads a data-only beat of up to 7 data
+credits for the lowest class that is short into its credit beat register,
+which up_egress passes to the port. The shortfall has no register of its
+own, so a core reset, the only restart of the uplink input, clears it with
+b, and the data-only beats need no slot. The grant, the shortfall and b stay
+at most 256 in every state that a sender within its credits can reach.
+
 6.5 Port budgets
 ----------------
 
