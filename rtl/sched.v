@@ -74,6 +74,27 @@ module sched #(
         end
     endfunction
 
+    function [4:0] first_from;
+        input [4:0] request;
+        input [4:0] pointer;
+        reg   [4:0] result;
+        reg         seen;
+        integer     n;
+        integer     k;
+        begin
+            first_from = 5'd0;
+            for (n = 0; n < 5; n = n + 1) begin
+                seen   = 1'b0;
+                result = 5'd0;
+                for (k = 0; k < 5; k = k + 1) begin
+                    result[(n + k) % 5] = request[(n + k) % 5] & ~seen;
+                    seen                = seen | request[(n + k) % 5];
+                end
+                first_from = first_from | (result & {5{pointer[n]}});
+            end
+        end
+    endfunction
+
     function [24:0] wavefront;
         input [24:0] request;
         input integer start;
@@ -279,10 +300,15 @@ module sched #(
     reg  [4:0]       in_last_data;
 
     reg  [5*W-1:0]   last_entry;
+    reg  [24:0]      last_group;            // 5*i+o: output of the group last granted at input i
     reg  [19:0]      last_class;
     reg  [19:0]      class_ptr;
-    reg  [4:0]       diag;
-    reg  [2:0]       diag_step;
+
+    reg  [24:0]      input_ptr;             // per output o at 5*o: input whose turn it is
+    reg  [24:0]      ptr_after;             // first input after it that requested, last edge
+    reg  [4:0]       claim_last;            // that input requested the output, last edge
+    reg  [4:0]       chosen_last;           // output whose claim set the last diagonal
+    reg  [9:0]       choice_order;          // outputs a < b: a chosen less recently than b
 
     reg  [4:0]       gnt_valid_q;
     reg  [34:0]      gnt_slot_q;
@@ -318,15 +344,14 @@ module sched #(
     // to its own input port as an Unsupported Request completion.
     //
     // Requests are answered for one down link a cycle, so that the diagonal
-    // has one such group per input. The turn moves on every cycle, so an
-    // answered group is never granted on two edges in a row and the rank
-    // choice below needs no change for it.
+    // has one such group per input.
     reg  [12:0]     down_count [0:3];
     reg  [3:0]      down;                   // granted TLPs are ended
     reg  [3:0]      down_last;              // as it was for the last edge's grant
     reg  [1:0]      turn;                   // down link whose requests are answered
     wire [3:0]      down_next;
     wire [3:0]      turn_next;
+    wire [3:0]      turn_hot;               // down link answered in this cycle
     wire [1:0]      turn_after;
     wire [4:0]      last_ended = {1'b0, down_last};
 
@@ -346,6 +371,7 @@ module sched #(
 
             assign down_next[q] = ~link_en[q] | down_count[q][12];
             assign turn_next[q] = (turn_after == q);
+            assign turn_hot[q]  = (turn == q);
         end
     endgenerate
 
@@ -372,7 +398,6 @@ module sched #(
     wire [4:0]  macro_now;
     wire [4:0]  last_out;                   // output granted on the last edge
     wire [14:0] last_span;                  // its busy cycles
-    wire [24:0] last_row;                   // 5*i+o: input i granted output o on the last edge
     reg  [19:0] last_dcred;                 // its data credits
     reg  [14:0] last_credit_class;
     wire [4:0]  out_ready;
@@ -397,10 +422,6 @@ module sched #(
 
         for (o = 0; o < 5; o = o + 1) begin : g_last_out
             wire [4:0] from = xbar_sel_q[5*o +: 5];
-
-            for (i = 0; i < 5; i = i + 1) begin : g_row
-                assign last_row[5*i+o] = from[i];
-            end
 
             reg  [2:0] span;
             integer    k;
@@ -522,8 +543,9 @@ module sched #(
 
                 // The window's candidates already leave out the entry granted two
                 // edges ago. The one granted on the last edge is still there as
-                // the oldest of its group, so that group's head is its second rank.
-                assign behind = |(out_hot & last_row[5*i +: 5]) & |(class_hot & last_class[4*i +: 4]);
+                // the oldest of its own group, so that group's head is its second
+                // rank.
+                assign behind = |(out_hot & last_group[5*i +: 5]) & |(class_hot & last_class[4*i +: 4]);
                 assign head   = cand_valid[W*i+e] & (rank == behind);
 
                 assign eligible[W*i+e] = head & hdr_pass & data_pass & macro_pass;
@@ -571,15 +593,107 @@ module sched #(
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Wavefront arbiter, one copy per priority diagonal
+    // Claims of the outputs
+    // ------------------------------------------------------------------------
+    // An output claims while the input of its turn requests it. The claiming
+    // output chosen least recently picks the arbiter copy whose first step
+    // holds its claim, so that claim is always granted. This choice reads
+    // this cycle's requests and runs beside the copies.
+    //
+    // The last edge's grant is applied here from registers, to keep it off
+    // the end of the S2 path. At a grant of its output the pointer moves to
+    // the first input after it that requested, unless the input of the turn
+    // requested and another input was granted. The output chosen on the last
+    // edge becomes the most recent.
+    wire [4:0]  to_ptr;
+    wire [4:0]  ptr_move;
+    wire [24:0] ptr_now;                    // per output, after the last edge
+    wire [24:0] first_after;                // per output, first requester after the pointer
+    wire [9:0]  order;                      // choice order after the last edge
+    wire [24:0] less_recent;                // 5*o+x: output x chosen less recently than o
+    wire [4:0]  claim;
+    wire [4:0]  out_chosen;
+    wire [4:0]  diagonal;
+
+    genvar a;
+    genvar b;
+    generate
+        for (o = 0; o < 5; o = o + 1) begin : g_claim
+            wire [4:0] column;
+
+            assign to_ptr[o]   = |(xbar_sel_q[5*o +: 5] & input_ptr[5*o +: 5]);
+            assign ptr_move[o] = last_out[o] & (to_ptr[o] | ~claim_last[o]);
+
+            assign ptr_now[5*o +: 5] = ptr_move[o] ? ptr_after[5*o +: 5] : input_ptr[5*o +: 5];
+
+            for (i = 0; i < 5; i = i + 1) begin : g_column
+                assign column[i] = request[5*i+o];
+            end
+
+            assign claim[o]              = |(column & ptr_now[5*o +: 5]);
+            assign first_after[5*o +: 5] = first_from(column, {ptr_now[5*o +: 4], ptr_now[5*o+4]});
+            assign out_chosen[o]         = claim[o] & ~|(claim & less_recent[5*o +: 5]);
+        end
+
+        // Pair a < b at bit 4a - a(a-1)/2 + b - a - 1
+        for (a = 0; a < 5; a = a + 1) begin : g_order_a
+            for (b = 0; b < 5; b = b + 1) begin : g_order_b
+                localparam PAIR   = 4*a - a*(a-1)/2 + b - a - 1;
+                localparam MIRROR = 4*b - b*(b-1)/2 + a - b - 1;
+
+                if (a < b) begin : g_pair
+                    assign order[PAIR]        = ~chosen_last[a] & (chosen_last[b] | choice_order[PAIR]);
+                    assign less_recent[5*b+a] = order[PAIR];
+                end else if (a > b) begin : g_mirror
+                    assign less_recent[5*b+a] = ~order[MIRROR];
+                end else begin : g_self
+                    assign less_recent[5*b+a] = 1'b0;
+                end
+            end
+        end
+
+        // Copy 0 serves while no output claims
+        for (a = 0; a < 5; a = a + 1) begin : g_diagonal
+            wire [4:0] hits;
+
+            for (o = 0; o < 5; o = o + 1) begin : g_hit
+                assign hits[o] = out_chosen[o] & ptr_now[5*o + (o - a + 5) % 5];
+            end
+
+            if (a == 0) begin : g_fallback
+                assign diagonal[a] = |hits | ~|claim;
+            end else begin : g_claimed
+                assign diagonal[a] = |hits;
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            input_ptr    <= {5{5'b00001}};
+            ptr_after    <= 25'd0;
+            claim_last   <= 5'd0;
+            chosen_last  <= 5'd0;
+            choice_order <= 10'h3ff;
+        end else begin
+            input_ptr    <= ptr_now;
+            ptr_after    <= first_after;
+            claim_last   <= claim;
+            chosen_last  <= out_chosen;
+            choice_order <= order;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Wavefront arbiter, one copy per diagonal
     // ------------------------------------------------------------------------
     wire [24:0] grant;
 
-    assign grant = ({25{diag[0]}} & wavefront(request, 0))
-                 | ({25{diag[1]}} & wavefront(request, 1))
-                 | ({25{diag[2]}} & wavefront(request, 2))
-                 | ({25{diag[3]}} & wavefront(request, 3))
-                 | ({25{diag[4]}} & wavefront(request, 4));
+    assign grant = ({25{diagonal[0]}} & wavefront(request, 0))
+                 | ({25{diagonal[1]}} & wavefront(request, 1))
+                 | ({25{diagonal[2]}} & wavefront(request, 2))
+                 | ({25{diagonal[3]}} & wavefront(request, 3))
+                 | ({25{diagonal[4]}} & wavefront(request, 4));
 
     // ------------------------------------------------------------------------
     // Granted work per input
@@ -833,29 +947,12 @@ module sched #(
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Priority diagonal
-    // ------------------------------------------------------------------------
-    // The diagonal steps every cycle and once more every fifth cycle, so an
-    // output that frees every five cycles still sees each diagonal first.
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            diag      <= 5'b00001;
-            diag_step <= 3'd0;
-        end else if (diag_step == 3'd4) begin
-            diag      <= {diag[2:0], diag[4:3]};
-            diag_step <= 3'd0;
-        end else begin
-            diag      <= {diag[3:0], diag[4]};
-            diag_step <= diag_step + 3'd1;
-        end
-    end
-
-    // ------------------------------------------------------------------------
     // Grant registers
     // ------------------------------------------------------------------------
     wire [24:0] grant_by_out;
     wire [4:0]  answer_granted;
     wire [4:0]  end_granted;
+    wire [24:0] group_out;                  // 5*i+o: output of the granted entry's own group
     wire [24:0] xbar_live;
 
     generate
@@ -871,6 +968,20 @@ module sched #(
             assign answer_granted[i] = grant[5*i+i] & chosen[4*(5*i+i)+1];
             assign end_granted[i]    = |(grant[5*i +: 4] & down);
         end
+
+        // An answered request is granted on the diagonal, but its own group
+        // is (K, NP) for the down link K of the turn.
+        for (i = 0; i < 5; i = i + 1) begin : g_group
+            for (o = 0; o < 5; o = o + 1) begin : g_own_group
+                if (o == i) begin : g_own
+                    assign group_out[5*i+o] = grant[5*i+o] & ~answer_granted[i];
+                end else if (o < 4) begin : g_link
+                    assign group_out[5*i+o] = grant[5*i+o] | (answer_granted[i] & turn_hot[o]);
+                end else begin : g_uplink
+                    assign group_out[5*i+o] = grant[5*i+o];
+                end
+            end
+        end
     endgenerate
 
     always @(posedge clk) begin
@@ -884,6 +995,7 @@ module sched #(
             xbar_sel_q    <= 25'd0;
             gnt_ur_q      <= 5'd0;
             end_drop_q    <= 5'd0;
+            last_group    <= 25'd0;
         end else begin
             gnt_valid_q   <= in_granted;
             gnt_slot_q    <= win_slot;
@@ -894,6 +1006,7 @@ module sched #(
             xbar_sel_q    <= grant_by_out;
             gnt_ur_q      <= answer_granted;
             end_drop_q    <= end_granted;
+            last_group    <= group_out;
         end
     end
 
@@ -906,5 +1019,27 @@ module sched #(
     assign end_drop   = end_drop_q;
     assign end_ur     = gnt_ur_q;
     assign gnt_entry  = last_entry;
+
+    // ------------------------------------------------------------------------
+    // Checks
+    // ------------------------------------------------------------------------
+    // The entry granted on the last edge is still among the candidates, and
+    // a chosen claim lies on the first step of the arbiter copy in use.
+    wire [4:0] claim_won;
+
+    generate
+        for (o = 0; o < 5; o = o + 1) begin : g_claim_won
+            assign claim_won[o] = |(ptr_now[5*o +: 5] & grant_by_out[5*o +: 5]);
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (rst_n) begin
+            assert (~|(win_entry & last_entry))
+                else $error("sched: entry granted on two edges in a row");
+            assert (~|(out_chosen & ~claim_won))
+                else $error("sched: chosen claim not granted");
+        end
+    end
 
 endmodule
