@@ -571,13 +571,17 @@ module link_rx (
     // Checks
     // ========================================================================
 
-    // Published Gray pointer moves one bit an edge, and is cleared only while
-    // the reader holds its copy at zero or is in reset.
+    // Published Gray pointer moves one bit an edge, and a clear that changes
+    // it comes only while the reader holds its copy at zero or is in reset.
+    // This side sees the core reset through its synchronizer, so the clear
+    // forced in both resets can follow the core's release by three edges.
+    // The pointer is then already zero, since the flush of the core reset
+    // has cleared it and no half is taken until the next session.
     always @(posedge link_clk) begin
         if (link_rst_n && !wr_clear) begin
             assert (((wr_gray ^ wr_gray_next) & ((wr_gray ^ wr_gray_next) - 4'd1)) == 4'd0)
                 else $error("link_rx: write pointer moved more than one Gray bit");
-        end else if (wr_clear) begin
+        end else if (wr_clear && (wr_gray != 4'd0)) begin
             assert (rd_req || !rst_n)
                 else $error("link_rx: write pointer cleared while the reader runs");
         end

@@ -1,7 +1,9 @@
 // ----------------------------------------------------------------------------
 // link_tx.v     Link transmit port, egress formatter and entry FIFO
 // ----------------------------------------------------------------------------
-module link_tx (
+module link_tx #(
+    parameter TX_ENTRIES = 20
+) (
     input              clk,
     input              rst_n,
     input              link_clk,
@@ -62,14 +64,77 @@ module link_tx (
     // six cycles of margin.
     localparam [4:0] DRAIN = 5'd16;
 
-    function [4:0] gray_to_bin;
-        input [4:0] gray;
+    // A FIFO pointer is a lap bit over the entry number, for 8 to 32
+    // entries. The first lap takes the first TX_ENTRIES codes of the 6-bit
+    // reflected Gray code and the second lap its last TX_ENTRIES codes, so
+    // the step between the laps and the wrap change one bit like every other
+    // step, and a cleared pointer is code 0.
+    localparam [5:0] LAP_LENGTH = TX_ENTRIES;
+    localparam [4:0] LAST_ENTRY = TX_ENTRIES - 1;
+    localparam [4:0] LAP_SHIFT  = 32 - TX_ENTRIES;
+
+    function [5:0] ptr_next;
+        input [5:0] ptr;
+        begin
+            if (ptr[4:0] == LAST_ENTRY) begin
+                ptr_next = {!ptr[5], 5'd0};
+            end else begin
+                ptr_next = ptr + 6'd1;
+            end
+        end
+    endfunction
+
+    function [5:0] ptr_to_gray;
+        input [5:0] ptr;
+        reg   [5:0] code;
+        begin
+            code        = {ptr[5], ptr[4:0] + (ptr[5] ? LAP_SHIFT : 5'd0)};
+            ptr_to_gray = code ^ (code >> 1);
+        end
+    endfunction
+
+    // Position of a Gray code in the reflected sequence
+    function [5:0] gray_to_code;
+        input [5:0] gray;
         integer     k;
         begin
-            gray_to_bin[4] = gray[4];
-            for (k = 3; k >= 0; k = k - 1) begin
-                gray_to_bin[k] = gray_to_bin[k+1] ^ gray[k];
+            gray_to_code[5] = gray[5];
+            for (k = 4; k >= 0; k = k - 1) begin
+                gray_to_code[k] = gray_to_code[k+1] ^ gray[k];
             end
+        end
+    endfunction
+
+    function [5:0] gray_to_ptr;
+        input [5:0] gray;
+        reg   [5:0] code;
+        begin
+            code        = gray_to_code(gray);
+            gray_to_ptr = {code[5], code[4:0] - (code[5] ? LAP_SHIFT : 5'd0)};
+        end
+    endfunction
+
+    // Pointer moved on by 1 to 8 entries
+    function [5:0] ptr_ahead;
+        input [5:0] ptr;
+        input [3:0] count;
+        reg   [5:0] slot;
+        begin
+            slot = {1'b0, ptr[4:0]} + {2'b00, count};
+            if (slot >= LAP_LENGTH) begin
+                ptr_ahead = {!ptr[5], slot[4:0] - LAP_LENGTH[4:0]};
+            end else begin
+                ptr_ahead = {ptr[5], slot[4:0]};
+            end
+        end
+    endfunction
+
+    // Entries from pointer back to pointer ahead
+    function [5:0] ptr_span;
+        input [5:0] ahead;
+        input [5:0] back;
+        begin
+            ptr_span = {1'b0, ahead[4:0]} - {1'b0, back[4:0]} + ((ahead[5] != back[5]) ? LAP_LENGTH : 6'd0);
         end
     endfunction
 
@@ -254,15 +319,15 @@ module link_tx (
     wire [7:0]   entry_flag = {first, entry_eop, entries, entry_end};
 
     // Write pointer, published in Gray code
-    reg  [4:0] wr_bin;
-    reg  [4:0] wr_gray;
-    wire [4:0] wr_bin_inc   = wr_bin + 5'd1;
-    wire [4:0] wr_gray_inc  = wr_bin_inc ^ (wr_bin_inc >> 1);
-    wire [4:0] wr_gray_next = wr_clear ? 5'd0 : (entry_write ? wr_gray_inc : wr_gray);
+    reg  [5:0] wr_bin;
+    reg  [5:0] wr_gray;
+    wire [5:0] wr_bin_inc   = ptr_next(wr_bin);
+    wire [5:0] wr_gray_inc  = ptr_to_gray(wr_bin_inc);
+    wire [5:0] wr_gray_next = wr_clear ? 6'd0 : (entry_write ? wr_gray_inc : wr_gray);
 
     always @(posedge clk) begin
         if (wr_clear) begin
-            wr_bin <= 5'd0;
+            wr_bin <= 6'd0;
         end else if (entry_write) begin
             wr_bin <= wr_bin_inc;
         end
@@ -276,13 +341,13 @@ module link_tx (
     // Entry store
     // ------------------------------------------------------------------------
 
-    wire [127:0] store_lo   [0:15];
-    wire [127:0] store_hi   [0:15];
-    wire [7:0]   store_flag [0:15];
+    wire [127:0] store_lo   [0:TX_ENTRIES-1];
+    wire [127:0] store_hi   [0:TX_ENTRIES-1];
+    wire [7:0]   store_flag [0:TX_ENTRIES-1];
 
     genvar entry;
     generate
-        for (entry = 0; entry < 16; entry = entry + 1) begin : g_store
+        for (entry = 0; entry < TX_ENTRIES; entry = entry + 1) begin : g_store
             wire         entry_clk;
             reg  [127:0] lo;
             reg  [127:0] hi;
@@ -290,7 +355,7 @@ module link_tx (
 
             clk_gate u_gate (
                 .clk     (clk),
-                .en      (entry_write && (wr_bin[3:0] == entry)),
+                .en      (entry_write && (wr_bin[4:0] == entry)),
                 .test_en (scan_en),
                 .gclk    (entry_clk)
             );
@@ -314,19 +379,19 @@ module link_tx (
 
     // The pointer copy is held at zero while the flush request is up, since
     // the reader clears its pointer in that time.
-    wire [4:0] rd_view_gray;
-    reg  [4:0] rd_view_last;
-    reg  [4:0] rd_gray;
+    wire [5:0] rd_view_gray;
+    reg  [5:0] rd_view_last;
+    reg  [5:0] rd_gray;
 
-    sync_2ff #(.WIDTH(5)) u_rd_ptr_sync (
+    sync_2ff #(.WIDTH(6)) u_rd_ptr_sync (
         .clk   (clk),
         .rst_n (!wr_req),
         .d     (rd_gray),
         .q     (rd_view_gray)
     );
 
-    wire [4:0] rd_view_bin = gray_to_bin(rd_view_gray);
-    wire [4:0] freed       = rd_view_bin - rd_view_last;
+    wire [5:0] rd_view_bin = gray_to_ptr(rd_view_gray);
+    wire [5:0] freed       = ptr_span(rd_view_bin, rd_view_last);
 
     always @(posedge clk) begin
         rd_view_last <= rd_view_bin;
@@ -472,29 +537,58 @@ module link_tx (
     // Entry read
     // ------------------------------------------------------------------------
 
-    wire [4:0] wr_view_gray;
-    reg  [4:0] wr_view_bin;
-    reg  [4:0] rd_bin;
+    wire [5:0] wr_view_gray;
+    reg  [5:0] rd_bin;
 
-    sync_2ff #(.WIDTH(5)) u_wr_ptr_sync (
+    sync_2ff #(.WIDTH(6)) u_wr_ptr_sync (
         .clk   (link_clk),
         .rst_n (!rd_state[1]),
         .d     (wr_gray),
         .q     (wr_view_gray)
     );
 
-    always @(posedge link_clk) begin
-        if (rd_state[1]) begin
-            wr_view_bin <= 5'd0;
-        end else begin
-            wr_view_bin <= gray_to_bin(wr_view_gray);
+    wire [5:0] wr_view_code = rd_state[1] ? 6'd0 : gray_to_code(wr_view_gray);
+
+    // Entries ready to read, flag n for at least max(n, 1), registered and
+    // shifted by one when an entry is read, so the read loop only picks a
+    // flag. Each compares the write pointer with the read pointer moved on
+    // by n. The FIFO never holds more than TX_ENTRIES, so the write pointer
+    // has passed the mark when its entry number is at or above the mark's
+    // in the same lap, or below it in the other lap.
+    wire [8:1] span_at_least;
+    reg  [7:0] ready_at_least;
+
+    genvar need;
+    generate
+        for (need = 1; need <= 8; need = need + 1) begin : g_ready
+            wire [5:0] mark      = ptr_ahead(rd_bin, need);
+            wire [4:0] threshold = wr_view_code[5] ? (mark[4:0] + LAP_SHIFT) : mark[4:0];
+            wire       passed    = (wr_view_code[4:0] >= threshold);
+
+            assign span_at_least[need] = (wr_view_code[5] == mark[5]) ? passed : !passed;
+        end
+    endgenerate
+
+    // Head entry select, one AND-OR over the entries. The flags take a
+    // one-hot copy of the entry number, which keeps the decode and the load
+    // of the data select out of the read loop.
+    reg  [TX_ENTRIES-1:0] rd_hot;
+    reg  [127:0]          head_lo;
+    reg  [127:0]          head_hi;
+    reg  [7:0]            head_flag;
+    integer               slot;
+
+    always @(*) begin
+        head_lo   = 128'd0;
+        head_hi   = 128'd0;
+        head_flag = 8'd0;
+        for (slot = 0; slot < TX_ENTRIES; slot = slot + 1) begin
+            head_lo   = head_lo | (store_lo[slot] & {128{rd_bin[4:0] == slot}});
+            head_hi   = head_hi | (store_hi[slot] & {128{rd_bin[4:0] == slot}});
+            head_flag = head_flag | (store_flag[slot] & {8{rd_hot[slot]}});
         end
     end
 
-    wire [4:0]   avail       = wr_view_bin - rd_bin;
-    wire [127:0] head_lo     = store_lo[rd_bin[3:0]];
-    wire [127:0] head_hi     = store_hi[rd_bin[3:0]];
-    wire [7:0]   head_flag   = store_flag[rd_bin[3:0]];
     wire         head_sop    = head_flag[7];
     wire         head_eop    = head_flag[6];
     wire [2:0]   head_count  = head_flag[5:3];
@@ -507,7 +601,7 @@ module link_tx (
     // A TLP starts only when all of its entries are in the FIFO, and at most
     // one TLP starts in two link cycles.
     wire can_start  = (rd_state == R_RUN) && !stop_request && !send_active && !sop_gap &&
-                      (avail != 5'd0) && head_sop && (avail >= {2'b00, head_count});
+                      ready_at_least[0] && head_sop && ready_at_least[head_count];
 
     // Read stage between the FIFO select and the port register
     reg          stage_valid;
@@ -605,20 +699,32 @@ module link_tx (
     end
 
     // Read pointer, published in Gray code
-    wire [4:0] rd_bin_inc   = rd_bin + 5'd1;
-    wire [4:0] rd_gray_inc  = rd_bin_inc ^ (rd_bin_inc >> 1);
-    wire [4:0] rd_gray_next = rd_clear ? 5'd0 : (rd_advance ? rd_gray_inc : rd_gray);
+    wire [5:0] rd_bin_inc   = ptr_next(rd_bin);
+    wire [5:0] rd_gray_inc  = ptr_to_gray(rd_bin_inc);
+    wire [5:0] rd_gray_next = rd_clear ? 6'd0 : (rd_advance ? rd_gray_inc : rd_gray);
 
     always @(posedge link_clk) begin
         if (rd_clear) begin
-            rd_bin <= 5'd0;
+            rd_bin <= 6'd0;
+            rd_hot <= {{(TX_ENTRIES-1){1'b0}}, 1'b1};
         end else if (rd_advance) begin
             rd_bin <= rd_bin_inc;
+            rd_hot <= {rd_hot[TX_ENTRIES-2:0], rd_hot[TX_ENTRIES-1]};
         end
     end
 
     always @(posedge link_clk) begin
         rd_gray <= rd_gray_next;
+    end
+
+    // A cleared read pointer is used again only after R_CLEAR, in which
+    // both pointers are zero.
+    always @(posedge link_clk) begin
+        if (rd_advance) begin
+            ready_at_least <= {span_at_least[8:2], span_at_least[2]};
+        end else begin
+            ready_at_least <= {span_at_least[7:1], span_at_least[1]};
+        end
     end
 
     // ------------------------------------------------------------------------
@@ -754,13 +860,17 @@ module link_tx (
     // Checks
     // ========================================================================
 
-    // Published Gray pointers move one bit an edge, and are cleared only
-    // while the other side holds its copy at zero or is in reset.
+    // Published Gray pointers move one bit an edge, and a clear that changes
+    // one comes only while the other side holds its copy at zero or is in
+    // reset. Each side sees the other's reset through its synchronizer, so
+    // the clear forced in both resets can follow the other side's release by
+    // three edges. The pointer is then already zero, since the flush of that
+    // reset has cleared it and the FIFO stays stopped.
     always @(posedge clk) begin
         if (rst_n && !wr_clear) begin
-            assert (((wr_gray ^ wr_gray_next) & ((wr_gray ^ wr_gray_next) - 5'd1)) == 5'd0)
+            assert (((wr_gray ^ wr_gray_next) & ((wr_gray ^ wr_gray_next) - 6'd1)) == 6'd0)
                 else $error("link_tx: write pointer moved more than one Gray bit");
-        end else if (wr_clear) begin
+        end else if (wr_clear && (wr_gray != 6'd0)) begin
             assert (rd_state[1] || !link_rst_n)
                 else $error("link_tx: write pointer cleared while the reader runs");
         end
@@ -768,9 +878,9 @@ module link_tx (
 
     always @(posedge link_clk) begin
         if (link_rst_n && !rd_clear) begin
-            assert (((rd_gray ^ rd_gray_next) & ((rd_gray ^ rd_gray_next) - 5'd1)) == 5'd0)
+            assert (((rd_gray ^ rd_gray_next) & ((rd_gray ^ rd_gray_next) - 6'd1)) == 6'd0)
                 else $error("link_tx: read pointer moved more than one Gray bit");
-        end else if (rd_clear) begin
+        end else if (rd_clear && (rd_gray != 6'd0)) begin
             assert (wr_req || !rst_n)
                 else $error("link_tx: read pointer cleared while the writer runs");
         end
@@ -780,11 +890,11 @@ module link_tx (
     // of the read pointer, so a write never finds the FIFO full.
     always @(posedge clk) begin
         if (entry_write) begin
-            assert ((wr_bin - rd_view_bin) < 5'd16)
+            assert (ptr_span(wr_bin, rd_view_bin) < LAP_LENGTH)
                 else $error("link_tx: transmit FIFO overflow");
         end
         if (rst_n && tx_write_run) begin
-            assert (freed <= 5'd2)
+            assert (freed <= 6'd2)
                 else $error("link_tx: more than two entries freed in a cycle");
         end
         if (accept) begin
@@ -794,7 +904,7 @@ module link_tx (
     end
 
     always @(posedge link_clk) begin
-        if ((rd_state == R_RUN) && !stop_request && !send_active && (avail != 5'd0)) begin
+        if ((rd_state == R_RUN) && !stop_request && !send_active && ready_at_least[0]) begin
             assert (head_sop)
                 else $error("link_tx: FIFO head is not the start of a TLP");
         end

@@ -2,7 +2,8 @@
 // sched.v    Credit check, wavefront arbiter and grants (stage S2)
 // ----------------------------------------------------------------------------
 module sched #(
-    parameter W = 16
+    parameter W          = 16,
+    parameter TX_ENTRIES = 16
 ) (
     input              clk,
     input              rst_n,
@@ -866,7 +867,7 @@ module sched #(
 
             always @(posedge clk) begin
                 if (!rst_n || tx_restart[o]) begin
-                    space[5*o +: 5] <= 5'd16;
+                    space[5*o +: 5] <= TX_ENTRIES;
                     room_ok[o]      <= 1'b1;
                 end else begin
                     space[5*o +: 5] <= space_now;

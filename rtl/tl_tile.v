@@ -103,7 +103,8 @@ module tl_tile (
     output [3:0]     up_tx_cr_data
 );
 
-    localparam W = 8;
+    localparam W          = 8;
+    localparam TX_ENTRIES = 20;
 
     // ========================================================================
     // Clocks and resets
@@ -329,7 +330,9 @@ module tl_tile (
                 .rx_read_run   (rx_read_run)
             );
 
-            link_tx u_link_tx (
+            link_tx #(
+                .TX_ENTRIES (TX_ENTRIES)
+            ) u_link_tx (
                 .clk            (core_clk_tree),
                 .rst_n          (core_rst_sync_n),
                 .link_clk       (link_clk_tree),
@@ -568,7 +571,8 @@ module tl_tile (
     // ========================================================================
 
     sched #(
-        .W (W)
+        .W          (W),
+        .TX_ENTRIES (TX_ENTRIES)
     ) u_sched (
         .clk            (core_clk_tree),
         .rst_n          (core_rst_sync_n),
