@@ -454,8 +454,10 @@ In the tile's transmit direction the following rules hold.
   is high.
 * The transmit session starts again once R is high, the flush of the ended
   session is complete, and a copy of the partner's limits taken in the new
-  session has crossed into the core clock domain. The first half of the new
-  session is on the pins about 15 link cycles after R rises, in simulation.
+  session has crossed into the core clock domain. When TLPs for link K are
+  waiting and the partner's limits of the new session reached the tile before
+  R rose, the first half of the new session is on the pins 26 to 32 link
+  cycles after R rises, in simulation.
 * Partner limits are zero at the start of the transmit session. The tile drops
   every partner update that it samples at the link_clk edge at which R falls
   or at which it first samples P low after P was high, and at the 4 edges
@@ -761,9 +763,27 @@ uplink during a link reset.
 
 Each output is granted to one input at a time, and each input sends one TLP at
 a time. The beats of a TLP leave its output in consecutive cycles, so TLPs
-never interleave. Among the inputs that have a TLP for one output, priority
-rotates, and among the classes of one input, the choice rotates, so every TLP
-whose order and credits allow it is sent in bounded time.
+never interleave.
+
+An input is ready for an output in a core cycle when the orders above allow
+one of its TLPs for that output, the output holds that TLP's credits, the
+output has finished its earlier TLP and the input is sending no other TLP.
+Each output holds the turn of one input. When the output is granted to the
+input of the turn, or to any input in a cycle in which the input of the turn
+is not ready, the turn passes to the next input that is ready in that cycle,
+in the order link0, link1, link2, link3, uplink and round again. When another
+input is granted while the input of the turn is ready, the turn stays.
+
+An input that is ready for an output in every cycle in which that output is
+granted is granted it before the output has been granted 25 times to other
+inputs, whatever the timing of credits. When no other output is granted in
+those cycles, the ready inputs take exact turns, and an input waits for at
+most one TLP of each other ready input. Among the classes of one input for one
+output, the choice rotates.
+
+Note that the bound counts only the grants made while the input is ready. An
+input that is busy with TLPs to other outputs in every cycle in which an output
+finishes a TLP is not covered, and the tile does not hold the output for it.
 
 10 Latency and Throughput
 =========================
@@ -793,7 +813,10 @@ cycle, which the workload measures as 1000 uplink beats per 1000 cycles. An
 input delivers one beat per cycle, except that one cycle is lost when two
 consecutive beats of that input lie in the same data macro. A link output is
 limited by link_clk to one half per link cycle, and by the sop spacing rule.
-No other latency is fixed.
+While an input holds TLPs for link K with credit and sends to no other output,
+and the transmit session of link K runs, linkK_tx_valid is high in every link
+cycle except the cycle after a single-half TLP, which the sop spacing rule
+leaves empty. No other latency is fixed.
 
 11 Resets
 =========

@@ -48,7 +48,7 @@ sched             1       core_clk             Output credit counters and flags,
                                                down state
 xbar              1       core_clk             5x5 crossbar of 256-bit data and 128-bit header, selects
                                                registered and replicated for each 64-bit slice
-link_tx           4       core_clk, link_clk   Egress repacking into halves, 16-entry asynchronous FIFO,
+link_tx           4       core_clk, link_clk   Egress repacking into halves, 20-entry asynchronous FIFO,
                                                link output registers, crossing of the tile's limits
 up_egress         1       core_clk             Uplink output registers, uplink credit beats, up_rx_ready
 tile_regs         1       core_clk             Routing windows, link enables, error counters, in-band
@@ -145,8 +145,11 @@ and class groups, with W-to-1 selects would have cost about 28,000 cells.
 The window computes S1 without the entry granted on the last edge. The
 candidates registered at the grant edge g still name that entry, as rank 0 of
 its group, and S2 uses them at g+1. In the group that was granted on the last
-edge, S2 therefore takes rank 1, and in every other group rank 0. An entry
-granted two edges back is no longer a candidate, so no mask by entry index is
+edge, S2 therefore takes rank 1, and in every other group rank 0. sched
+records that group from the granted entry itself, its output and class,
+which for an answered request (section 5.5) is (K, NP) and not the diagonal
+that carries the grant. An assertion in sched checks that no entry is granted
+on two edges in a row. An entry granted two edges back is no longer a candidate, so no mask by entry index is
 needed. Two ranks let one input send one single-beat TLP a cycle to one
 output.
 
@@ -166,13 +169,39 @@ c) is clear, busy inputs and outputs, and link outputs whose transmit session
 is not running or whose TX FIFO lacks space. A link that is down is the
 exception of section 5.5. For each input and output, the
 class is chosen by a rotating pointer of the input, which moves past the
-class last granted, and the entry by its rank. A 5x5 wavefront arbiter with a
-rotating priority diagonal then registers the grants. The crossbar holds each
-route from the TLP's first beat at the buffer outputs to its last.
+class last granted, and the entry by its rank. A 5x5 wavefront arbiter then
+registers the grants. The crossbar holds each route from the TLP's first beat
+at the buffer outputs to its last.
 
-The priority diagonal steps by one every cycle and by two every fifth cycle.
-With a plain step, a link output that was busy for five cycles saw the same
-diagonal first each time it became free, and one input starved.
+The arbiter is five copies of the wavefront, one for each diagonal that it
+serves first, and the grants are those of one copy. Each output keeps a
+pointer to the input whose turn it is, and claims in a cycle in which that
+input requests it. Of the claiming outputs, the one chosen least recently is
+chosen, and S2 takes the copy whose first diagonal holds its claim, so that
+claim is always granted and the matching is that of a whole wavefront. Without
+a claim S2 takes copy 0. At a grant of an output its pointer moves to the
+first input after the pointer that requested the output in that cycle, except
+when the input of the turn requested it and another input was granted, and
+the chosen output becomes the most recent. The pointers, the choice order of
+the outputs and the last claims are registers, which take the last edge's
+grant at the start of the next cycle, so nothing follows the grant. The choice
+reads the requests of the cycle beside the five copies, and the copy select
+follows it. An assertion in sched checks that the chosen claim is granted.
+
+An input that requests an output in every cycle in which that output is
+granted is granted it before the output is granted 25 times to other inputs.
+A grant that moves the pointer brings it at least one input closer to the
+waiting input, so at most four of them go to other inputs. A grant that leaves
+the pointer is a lost claim, for which another claiming output, chosen less
+recently, was chosen. That output stays more recent until the output of the
+lost claim is chosen again, so an output loses at most four claims between two
+of its choices. Each of its choices before the waiting input's turn is one of
+the four pointer moves, which leaves at most five runs of lost claims and
+4 + 5 x 4 = 24 grants to other inputs. The bound holds for every pattern of
+requests, and so for every timing of credits. When no other output is granted
+in the same cycles, the claim of the output is always chosen and its inputs
+take exact turns. A k-induction proof of sched at W = 2 shows the bound for
+every input and output.
 
 An output is busy after a grant for the TLP's uplink beats on the uplink, and
 for its FIFO entries on a link, because link_tx writes one entry a cycle and
@@ -213,11 +242,12 @@ the credits given less those consumed, which the credit beats raise and the
 grants lower, and which stays at zero while up_rx_ready is low. A link's
 consumed counts and flags restart when its transmit session starts.
 
-For a link output, sched counts the free entries of the TX FIFO, from 16 at
+For a link output, sched counts the free entries of the TX FIFO, from 20 at
 the start of the transmit session, less the entries of each grant and plus
 the entries that link_tx reports freed. The output takes a grant only while
 at least 5 entries are free, which holds a largest TLP, or at least 10 on the
-edge right after a grant to it.
+edge right after a grant to it. Section 6.2 derives the FIFO depth from this
+rule.
 
 The ordering rules and the credit protocol are checked by two models, the
 message model of the messages between the tile and its partners and the
@@ -327,12 +357,12 @@ reads it, with the fields that the parser gives a completion it makes, and
 sched reports the UR. A held entry fails the header check. The class of a
 grant on the diagonal is always CPL for the credit counters.
 
-The window ranks an answered entry in its own group (K, NP), while sched
-records its grant on the diagonal. The turn moves on in every cycle, so an
-answered group is never granted on two edges in a row, and the rank choice
-of section 5.1 needs no change. Since only the entries of one down link are
-answered in a cycle, each input has at most one answered head on its
-diagonal.
+The window ranks an answered entry in its own group (K, NP), and sched records
+that group for its grant on the diagonal, with K the down link of the turn. On
+the next edge the entry is rank 0 of the group granted on the last edge and is
+not a head (section 5.1), so it is neither answered again nor sent when link K
+is up on that edge. Since only the entries of one down link are answered in a
+cycle, each input has at most one answered head on its diagonal.
 
 The new flags are registers that enter S2 beside the credit flags, and the
 new grant outputs are registers after the arbiter, shallower than the grant
@@ -705,8 +735,15 @@ The flip-flops of a flush take their own domain's reset as the trigger of the
 handshake, not as a clear, so that a reset of one domain alone never cuts
 short a handshake that the other domain is in. They are forced to the cleared
 state directly only when both resets are asserted and each domain has seen
-the other's. The synchronizer lanes of the handshakes have no reset, since a
-cleared copy would show a stale acknowledge.
+the other's. A domain sees the other's reset through a synchronizer, so the
+forced clear can also come in its first two or three edges after the other
+domain has left reset, as when link_rst_n falls just before or after
+core_rst_n rises. The FIFO pointers are zero by then, because the flush of
+the other domain's reset has cleared them and no entry is written or read
+until the next session. An assertion in the RTL checks every clear that
+changes a published Gray pointer, which must come while the other side holds
+its copy at zero or is in reset. The synchronizer lanes of the handshakes
+have no reset, since a cleared copy would show a stale acknowledge.
 
 9.2 Core reset alone
 --------------------
