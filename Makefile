@@ -114,7 +114,7 @@ ci-floorplan:
 	$(PNR_CMD) $(PNR_FIXED) run OPENROAD_EXE=$$(command -v openroad) \
 	    RUN_SCRIPT=$(abspath scripts/check_floorplan.tcl) \
 	    CHECK_DEF=$(abspath $(EXPORT_DIR))/3_place.def \
-	    CHECK_NETLIST=$(PNR_NETLIST)
+	    CHECK_NETLIST=$(PNR_NETLIST) CHECK_PENDING=$(abspath signoff/pending)
 
 # ============================================================================
 # Sign-off

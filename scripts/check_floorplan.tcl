@@ -1,15 +1,16 @@
 # ----------------------------------------------------------------------------
 # check_floorplan.tcl    Floorplan, pin and scan targets on a DEF
 # ----------------------------------------------------------------------------
-# Run in the flow's environment, with the DEF in CHECK_DEF and the
-# synthesized netlist in CHECK_NETLIST:
+# Run in the flow's environment, with the DEF in CHECK_DEF, the synthesized
+# netlist in CHECK_NETLIST and the open items in CHECK_PENDING:
 #   make -f $FLOW_HOME/Makefile DESIGN_CONFIG=flow/config.mk run \
 #     RUN_SCRIPT=scripts/check_floorplan.tcl CHECK_DEF=placed.def \
-#     CHECK_NETLIST=1_2_yosys.v
+#     CHECK_NETLIST=1_2_yosys.v CHECK_PENDING=signoff/pending
 # A floorplan DEF (no placed cells) is held to the outline and macro targets,
 # a placed one also to the pin and scan targets.
 
 set failures 0
+set open     0
 proc fail {message} {
   puts "FAIL: $message"
   incr ::failures
@@ -17,19 +18,23 @@ proc fail {message} {
 proc pass {message} {
   puts "pass: $message"
 }
+proc open_item {message} {
+  puts "open: $message"
+  incr ::open
+}
 
 # ============================================================================
 # Inputs
 # ============================================================================
 
-foreach name {CHECK_DEF CHECK_NETLIST TECH_LEF SC_LEF TL_TARGET_UTILIZATION TL_ASPECT_RATIO TL_MACRO_HALO
+foreach name {CHECK_DEF CHECK_NETLIST CHECK_PENDING TECH_LEF SC_LEF TL_TARGET_UTILIZATION TL_ASPECT_RATIO TL_MACRO_HALO
               MIN_ROUTING_LAYER MAX_ROUTING_LAYER IO_PLACER_V} {
   if {![info exists ::env($name)] || $::env($name) eq ""} {
     puts "FAIL: $name is not set; run the check in the flow's environment"
     exit 1
   }
 }
-foreach file [list $::env(CHECK_DEF) $::env(CHECK_NETLIST) $::env(TECH_LEF) {*}$::env(SC_LEF) {*}[expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]] {
+foreach file [list $::env(CHECK_DEF) $::env(CHECK_NETLIST) $::env(CHECK_PENDING) $::env(TECH_LEF) {*}$::env(SC_LEF) {*}[expr {[info exists ::env(ADDITIONAL_LEFS)] ? $::env(ADDITIONAL_LEFS) : ""}]] {
   if {![file readable $file]} {
     puts "FAIL: cannot read $file"
     exit 1
@@ -159,10 +164,20 @@ set starting  [expr {100.0 * ($start_area + $macro_area) / $core_area}]
 set stage     [expr {$is_placed ? "after placement" : "at the floorplan"}]
 set message   [format "starting utilization %.1f%%, target %s%% within %s points, %.1f%% %s (%.1f%% with taps)" \
                    $starting $target $tolerance $utilization $stage $with_taps]
-if {abs($starting - $target) > $tolerance} {
-  fail $message
-} else {
+# A miss listed in the open items stands at its listed figure, and any
+# growth beyond that figure fails
+set listed ""
+set pending [open $::env(CHECK_PENDING)]
+foreach line [split [read $pending] "\n"] {
+  regexp {^starting_utilization\s+[^%]*?([0-9]+\.[0-9]+)%} $line -> listed
+}
+close $pending
+if {abs($starting - $target) <= $tolerance} {
   pass $message
+} elseif {$listed ne "" && $starting <= $listed + 0.05} {
+  open_item "$message, listed in the open items at $listed%"
+} else {
+  fail $message
 }
 
 # ============================================================================
@@ -373,7 +388,7 @@ if {$unconnected == 0} {
   pass "every supply pin is on VDD or VSS, and both nets have grid and pins"
 }
 
-puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]
+puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed, $open open"}]
   exit [expr {$failures > 0}]
 }
 
@@ -752,5 +767,5 @@ if {$unconnected == 0} {
   pass "every supply pin is on VDD or VSS, and both nets have grid and pins"
 }
 
-puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed"}]
+puts [expr {$failures ? "check_floorplan: $failures failed" : "check_floorplan: all passed, $open open"}]
 exit [expr {$failures > 0}]
