@@ -61,7 +61,7 @@ The findings are listed in the following table.
        before it is written. The RX read pointer has the same fault.
      - high
      - Link FIFOs hold 256-bit entries, a TLP starts a new entry, and each
-       pointer moves at most one entry per edge. TX 16 and RX 8 entries.
+       pointer moves at most one entry per edge. TX 20 and RX 8 entries.
      - RTL assertion in every run that a published pointer changes by one
        bit at most. The link unit bench. +test=mixed at several clock phases.
        Crossing check of the flow.

@@ -765,9 +765,11 @@ Each output is granted to one input at a time, and each input sends one TLP at
 a time. The beats of a TLP leave its output in consecutive cycles, so TLPs
 never interleave.
 
-An input is ready for an output in a core cycle when the orders above allow
-one of its TLPs for that output, the output holds that TLP's credits, the
-output has finished its earlier TLP and the input is sending no other TLP.
+TLPs of one class from one input to one output leave in order. An input is
+ready for an output in a core cycle when the orders above allow the oldest of
+its TLPs of some class for that output, the output holds that TLP's credits,
+the output has finished its earlier TLP and the input is sending no other
+TLP.
 Each output holds the turn of one input. When the output is granted to the
 input of the turn, or to any input in a cycle in which the input of the turn
 is not ready, the turn passes to the next input that is ready in that cycle,
@@ -816,7 +818,10 @@ limited by link_clk to one half per link cycle, and by the sop spacing rule.
 While an input holds TLPs for link K with credit and sends to no other output,
 and the transmit session of link K runs, linkK_tx_valid is high in every link
 cycle except the cycle after a single-half TLP, which the sop spacing rule
-leaves empty. No other latency is fixed.
+leaves empty. The exception is the core cycle that the input loses when the
+first beat of a TLP lies in the data macro of the last beat of the TLP before
+it. With TLPs of 2 beats and 3 halves stored so, the link is then idle in up
+to 3 of every 15 link cycles. No other latency is fixed.
 
 11 Resets
 =========

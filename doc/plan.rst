@@ -393,21 +393,64 @@ entries, and 5 in the writer's synchronized view.
 6.2 Link TX FIFO
 ----------------
 
-The link side starts a TLP only when all of its halves are in the FIFO, so the
-FIFO must hold one largest TLP, 9 halves in 5 entries. It must also cover the
-loop from a freed entry back to a new one. That loop is about 14 ns, made of
-the read pointer synchronization into the core (three core cycles), the space
-flag and grant (two), grant to FIFO write (five) and the write pointer
-synchronization to the link side (two link cycles). In 14 ns the link sends
-14 halves. The sum of 23 halves needs about 12 entries, since a TLP starts a
-new entry, and 16 entries are taken for the Gray pointers, with a margin of four.
-The scheduler grants to a link only while the free space counted in sched
-holds a largest TLP (section 5.3), so the FIFO cannot overflow. In the link
-unit bench it held at most 12 of its 16 entries.
+The TX FIFO of each link holds 20 entries of two halves, and a TLP starts a
+new entry, so a largest TLP of 9 halves takes 5 entries. The link side starts
+a TLP only when all of its entries are in the FIFO. sched grants a TLP to the
+link only while it counts at least 5 free entries (section 5.3), and it counts
+an entry as taken from the grant of its TLP until link_tx reports it freed.
+The entries in flight between the two sides therefore count against the FIFO
+as well as those that it holds.
 
-The link units, mostly their FIFOs, come to 29,820 flip-flops in the first
-synthesis (10,836 in link_rx and 18,984 in link_tx), the largest share of the
-tile's flip-flops.
+The loop from the link cycle in which the link side frees an entry to the
+first half of a largest TLP that can use it is listed in the following table.
+
+===========================================================  ==============
+Step                                                         Time
+===========================================================  ==============
+Read pointer to the first core edge that samples it          up to 1.25 ns
+Synchronizer, freed count, space count and flag, grant       5.0 ns
+Grant to the write of the fifth entry (g+5 to g+9)           11.25 ns
+Write pointer to the first link edge that samples it         up to 1.0 ns
+Synchronizer, ready flags, first half into the read stage    3.0 ns
+===========================================================  ==============
+
+At 800 MHz and 1.0 GHz the two waits for a sampling edge add up to 0.75 or
+1.75 ns, so the loop takes at most 21.0 ns. Each pointer crossing may take up
+to its maximum delay of 1.0 ns (section 8), which makes the loop at most
+23.0 ns.
+
+A TLP starts in the link cycle after the last half of the TLP ahead of it
+only when its grant finds 5 free entries while every entry that the link has
+freed in one loop time before that start still counts as taken. The FIFO
+therefore needs 5 entries more than the link frees in one loop time. The link
+frees entries fastest with TLPs of three halves, two entries in three link
+cycles, and five in nine with largest TLPs. The entries freed in one loop
+time and the depth that follows are listed in the following table.
+
+==============================================  ===============  ===============
+Traffic ahead of a largest TLP                  Loop of 21.0 ns  Loop of 23.0 ns
+==============================================  ===============  ===============
+Largest TLPs, 5 entries in 9 link cycles        12 freed, 17     13 freed, 18
+TLPs of three halves, 2 entries in 3 cycles     14 freed, 19     15 freed, 20
+==============================================  ===============  ===============
+
+Twenty entries are taken. They keep a half on the link in every link cycle
+for any TLP sizes with both pointer crossings at their maximum delay, and
+leave two entries to spare with largest TLPs alone. sched never counts more
+entries than the FIFO holds, so a write never finds it full, which an
+assertion in the RTL checks at every write.
+
+Since 20 is not a power of two, each pointer is a lap bit over the entry
+number, 40 states in all. Entry e of the first lap has code e of the 6-bit
+reflected Gray code, and entry e of the second lap has code 44 + e, so every
+step, the step between the laps and the wrap each change one bit, and a
+cleared pointer is code 0. The reader registers a flag for each count of
+ready entries from 1 to 7, so that the start check of its read loop only
+picks the flag of the head's entry count.
+
+The entries of 264 bits, two halves and 8 flag bits, come to 21,120
+flip-flops in the TX FIFOs of the four links and 8,288 in their RX FIFOs,
+the largest share of the tile's flip-flops.
 
 6.3 Ordering window
 -------------------
@@ -591,6 +634,12 @@ Die                              304.560 x 425.520 um, 129,596 um2
 Core                             300.240 x 421.200 um, 126,461 um2
 Utilization at floorplan         51.8%
 ===============================  ==================================
+
+Later RTL changes fill the frozen core further. The netlist of layout run 21,
+with the 20-entry TX FIFOs of section 6.2, has 171,655 cells and 75,259
+flip-flops, which take 37,714 um2 at the size of the scan twins. Its starting
+utilization is therefore 54.1%, 2.1 points above the target, and it is
+listed among the open items. The placement of run 21 reads 55.6%.
 
 7 Window Depth and Size
 =======================
@@ -805,10 +854,13 @@ consumed counts can then restart at zero, even after a core reset during a
 receive restart. The transmit session starts once R is high, the TX FIFO
 flush has ended, and a copy of the partner's limits taken in the new session
 has reached the core, and sched grants to the link only from then on. The
-first half of the new session is on the pins about 15 link cycles after R
-rises, one cycle later than without the read stage of link_tx, which holds
-the selected half ahead of the port register so that the wire to the south
-edge has a cycle of its own. The receive FIFO is read out to its last
+first half of the new session is on the pins 26 to 32 link cycles after R
+rises, with TLPs waiting and the partner's limits known before R rose. The
+link side of link_tx treats linkK_rx_ready low as a stop, so the TX FIFO
+flush of the ended session closes only after R rises, and its request and
+acknowledge cross both domains before sched grants again. The read stage of
+link_tx holds the selected half ahead of the port register, so that the wire
+to the south edge has a cycle of its own. The receive FIFO is read out to its last
 complete TLP before it is flushed, so complete TLPs taken before R fell stay
 in the tile, and rx_restart can follow R by up to 8 core cycles more.
 
@@ -864,7 +916,7 @@ Minimum link_rst_n low, link cycles                                  18         
 Minimum linkK_tx_ready low, link cycles                              4            1
 linkK_rx_ready low after linkK_tx_ready is sampled low, link cycles  4 at most    1
 linkK_rx_ready low after core_rst_n low, link cycles                 4 at most    3, or 4 at most
-Transmit session start after linkK_rx_ready rises, link cycles       64 at most   about 14 (13.2 ns)
+Transmit session start after linkK_rx_ready rises, link cycles       64 at most   26 to 32      
 Partner updates dropped after either ready falls, link cycles        \-           5, or 6 after P
 ===================================================================  ===========  ===============
 
