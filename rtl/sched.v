@@ -306,8 +306,8 @@ module sched #(
     reg  [19:0]      class_ptr;
 
     reg  [24:0]      input_ptr;             // per output o at 5*o: input whose turn it is
-    reg  [24:0]      ptr_after;             // first input after it that requested, last edge
-    reg  [4:0]       claim_last;            // that input requested the output, last edge
+    reg  [24:0]      ptr_after;             // first requester after the claimed input, last edge
+    reg  [24:0]      claimed_last;          // per output, input claimed on the last edge
     reg  [4:0]       chosen_last;           // output whose claim set the last diagonal
     reg  [9:0]       choice_order;          // outputs a < b: a chosen less recently than b
 
@@ -596,20 +596,21 @@ module sched #(
     // ------------------------------------------------------------------------
     // Claims of the outputs
     // ------------------------------------------------------------------------
-    // An output claims while the input of its turn requests it. The claiming
-    // output chosen least recently picks the arbiter copy whose first step
-    // holds its claim, so that claim is always granted. This choice reads
-    // this cycle's requests and runs beside the copies.
+    // An output claims for the first input at or after its pointer that
+    // requests it. The claiming output chosen least recently picks the
+    // arbiter copy whose first step holds its claim, so that claim is always
+    // granted. This choice reads this cycle's requests and runs beside the
+    // copies.
     //
     // The last edge's grant is applied here from registers, to keep it off
-    // the end of the S2 path. At a grant of its output the pointer moves to
-    // the first input after it that requested, unless the input of the turn
-    // requested and another input was granted. The output chosen on the last
-    // edge becomes the most recent.
-    wire [4:0]  to_ptr;
-    wire [4:0]  ptr_move;
+    // the end of the S2 path. At a grant to the claimed input the pointer
+    // moves to the first input after it that requested, and a grant to
+    // another input leaves the pointer. The output chosen on the last edge
+    // becomes the most recent.
+    wire [4:0]  to_claimed;
     wire [24:0] ptr_now;                    // per output, after the last edge
-    wire [24:0] first_after;                // per output, first requester after the pointer
+    wire [24:0] claimed;                    // per output, first requester from the pointer
+    wire [24:0] first_after;                // per output, first requester after the claimed input
     wire [9:0]  order;                      // choice order after the last edge
     wire [24:0] less_recent;                // 5*o+x: output x chosen less recently than o
     wire [4:0]  claim;
@@ -622,17 +623,16 @@ module sched #(
         for (o = 0; o < 5; o = o + 1) begin : g_claim
             wire [4:0] column;
 
-            assign to_ptr[o]   = |(xbar_sel_q[5*o +: 5] & input_ptr[5*o +: 5]);
-            assign ptr_move[o] = last_out[o] & (to_ptr[o] | ~claim_last[o]);
-
-            assign ptr_now[5*o +: 5] = ptr_move[o] ? ptr_after[5*o +: 5] : input_ptr[5*o +: 5];
+            assign to_claimed[o]     = |(xbar_sel_q[5*o +: 5] & claimed_last[5*o +: 5]);
+            assign ptr_now[5*o +: 5] = to_claimed[o] ? ptr_after[5*o +: 5] : input_ptr[5*o +: 5];
 
             for (i = 0; i < 5; i = i + 1) begin : g_column
                 assign column[i] = request[5*i+o];
             end
 
-            assign claim[o]              = |(column & ptr_now[5*o +: 5]);
-            assign first_after[5*o +: 5] = first_from(column, {ptr_now[5*o +: 4], ptr_now[5*o+4]});
+            assign claim[o]              = |column;
+            assign claimed[5*o +: 5]     = first_from(column, ptr_now[5*o +: 5]);
+            assign first_after[5*o +: 5] = first_from(column, {claimed[5*o +: 4], claimed[5*o+4]});
             assign out_chosen[o]         = claim[o] & ~|(claim & less_recent[5*o +: 5]);
         end
 
@@ -658,7 +658,7 @@ module sched #(
             wire [4:0] hits;
 
             for (o = 0; o < 5; o = o + 1) begin : g_hit
-                assign hits[o] = out_chosen[o] & ptr_now[5*o + (o - a + 5) % 5];
+                assign hits[o] = out_chosen[o] & claimed[5*o + (o - a + 5) % 5];
             end
 
             if (a == 0) begin : g_fallback
@@ -673,13 +673,13 @@ module sched #(
         if (!rst_n) begin
             input_ptr    <= {5{5'b00001}};
             ptr_after    <= 25'd0;
-            claim_last   <= 5'd0;
+            claimed_last <= 25'd0;
             chosen_last  <= 5'd0;
             choice_order <= 10'h3ff;
         end else begin
             input_ptr    <= ptr_now;
             ptr_after    <= first_after;
-            claim_last   <= claim;
+            claimed_last <= claimed;
             chosen_last  <= out_chosen;
             choice_order <= order;
         end
@@ -1030,7 +1030,7 @@ module sched #(
 
     generate
         for (o = 0; o < 5; o = o + 1) begin : g_claim_won
-            assign claim_won[o] = |(ptr_now[5*o +: 5] & grant_by_out[5*o +: 5]);
+            assign claim_won[o] = |(claimed[5*o +: 5] & grant_by_out[5*o +: 5]);
         end
     endgenerate
 
