@@ -1,6 +1,6 @@
 #!/bin/bash
 # -----------------------------------------------------------------------------
-# run.sh    Run the mutant proofs with SymbiYosys
+# run.sh    Run the formal proofs with SymbiYosys
 # -----------------------------------------------------------------------------
 # Usage: tests/formal/run.sh OUT_DIR, from the repository root
 set -u
@@ -11,11 +11,20 @@ failed=0
 # sby takes the paths of its files from the folder it runs in
 cd tests/formal
 
-for proof in queue_tail hold_load header_write; do
-    sby -f -d "$out/$proof" $proof.sby > "$out/$proof.log" 2>&1
-    status=$(grep -o "DONE ([A-Z]*" "$out/$proof.log" | tail -1 | cut -c7-)
-    echo "$proof: ${status:-ERROR}"
-    [ "$status" = "PASS" ] || failed=1
-done
+# Proof name, script, task (- for none) and the result that passes. The
+# mutant of the turns proof must fail, which shows that the bound is checked.
+while read -r name script task expected; do
+    start=$SECONDS
+    sby -f -d "$out/$name" $script.sby ${task#-} > "$out/$name.log" 2>&1
+    status=$(grep -o "DONE ([A-Z]*" "$out/$name.log" | tail -1 | cut -c7-)
+    echo "$name: ${status:-ERROR} (expected $expected), $((SECONDS - start)) s"
+    [ "$status" = "$expected" ] || failed=1
+done <<'LIST'
+queue_tail          queue_tail    -              PASS
+hold_load           hold_load     -              PASS
+header_write        header_write  -              PASS
+fair_turns          fair_turns    prove          PASS
+fair_turns_mutant   fair_turns    pointer_moves  FAIL
+LIST
 
 exit $failed
