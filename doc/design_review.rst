@@ -395,3 +395,113 @@ table.
      - The parser reads the flag through UPLINK, so synthesis leaves out
        r1_tile and r2_tile in the link parsers. The function is unchanged.
      - The rtl check of the release 1.1 sign-off run; the testbench.
+
+3 Review of the Scheduler, TX FIFO and Credit Changes
+=====================================================
+
+The changes of the latest round were reviewed from the requirements, the
+tl_tile Specification and the tl_tile Interface Specification, by reading:
+the per-output turns of the scheduler and their bound, the group recorded
+for an answered request, the 20-entry TX FIFO and its pointer code, the
+uplink data-only credit beats, and the forced clear of a FIFO pointer. The
+review found the bound's argument, the recorded group, the pointer code,
+the credit arithmetic and the forced clear sound in the cases it worked
+(two, three and five inputs on one output, two outputs contending for two
+inputs, multi-beat TLPs, a Length-0 MWr, a CplD with Length 0 taking the
+last slot, a core reset among the data-only beats, and both reset orders).
+Its findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 37 8 30 20
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - B1
+     - Link2 is down. Links 0, 1 and 3 keep the uplink busy with 4-beat
+       writes, so output 4 is granted every fourth edge. An uplink MRd for
+       link2 is answered only in the cycles of link2's down-link turn, which
+       steps every cycle, and only when its own port is ready in that same
+       cycle. In three of the four phases the two never meet, the UR is
+       never sent while the writes last, and four such reads fill the
+       input's non-posted share of the window.
+     - high
+     - Open. The fix asked for gives each input its own answer turn among
+       the down links, held on link K while the input has a non-posted head
+       for K, so that the answered request requests its own port in every
+       cycle and the 24-grant bound covers it. It is not made in this round.
+     - None yet. A link_down case with link2 down, three links saturating
+       the uplink with 4-beat and with 2-beat writes, and MRds for link2 in
+       each of the four turn phases.
+   * - B2
+     - The four added TX FIFO entries of each link and the other changes of
+       the round raise the starting utilization of the frozen core from
+       52.4% to 54.1%, 2.1 points above 52%, where the floorplan check allows
+       1.5.
+     - high
+     - The outline stays frozen. The miss is listed in signoff/pending with
+       its figure, and the floorplan check holds the starting utilization at
+       that figure (Specification, section 6.7).
+     - make ci-floorplan, which fails on a netlist grown 5% beyond it.
+   * - B3
+     - The Specification's section 6.2 still derived 16 entries from a 14 ns
+       loop that counted the grant to the first FIFO write, not to the fifth
+       of a largest TLP that the link side waits for, and R3 still gave 16.
+     - medium
+     - Section 6.2 derives the 20 entries from the loop of at most 23 ns and
+       gives the 40-state pointer code. R3 gives 20.
+     - +test=uplink_to_link, which counts idle link cycles with largest and
+       with random TLPs; the one-bit pointer assertion.
+   * - B4
+     - An input alternates a kept 2-beat MWr for link K with a write that
+       the parser drops. Each kept TLP then starts in the macro of the last
+       one's last beat and waits one core cycle, so linkK_tx_valid is low in
+       3 of every 15 link cycles, which the Interface Specification's
+       section 10 did not allow.
+     - medium
+     - Section 10 states the cycle lost at a data macro conflict and its
+       cost with 2-beat, 3-half TLPs.
+     - None yet.
+   * - B5
+     - After reset every output's turn is link0. Link1 holds two tile
+       completions for its own port and link2 a CplD for link1. S2 grants
+       link1 its own port out of turn, the turn passes to link1 again, and
+       link2 waits for two TLPs of link1 with no other output granted.
+     - low
+     - Each output claims in every cycle with a request, for the first
+       requester at or after its pointer, so a grant with one output granted
+       is never out of turn. The 24-grant bound still holds.
+     - +test=credits (turns under paced P credit with two to four inputs);
+       the fairness proof at W = 2.
+   * - B6
+     - An input holds a CfgWr1 for link0 without its NP data credit and an
+       MRd for link0 behind it. The Interface Specification called the
+       input ready for link0 by the MRd's credits, but only the head of a
+       group is requested.
+     - low
+     - Section 9 counts a ready input by the oldest TLP of each class, and
+       TLPs of one class from one input to one output leave in order.
+     - The ordering checks of +test=mixed and +test=credits.
+   * - B7
+     - The Specification's sections 9.4 and 9.5 still gave about 15 link
+       cycles for the transmit session start, which its own path of at
+       least 27 ns cannot reach.
+     - low
+     - Both give the 26 to 32 link cycles measured in simulation, and 9.4
+       gives the path that sets it.
+     - +test=partner_reset, which prints the range.
+   * - B8
+     - R12 rests on S2 closing within the period. The claim choice lengthens
+       S2, and the Specification's figure for it predates the change.
+     - low
+     - The worst S2 path of the layout of this round is in its run record
+       (runs/, six repairs).
+     - The slack check of the sign-off command; the layout report.
+   * - B9
+     - An older copy of the Interface Specification stood in doc/ beside it.
+     - low
+     - Removed.
+     - \-
