@@ -85,6 +85,8 @@ module ingress_tb;
         .cfg_rdata       (cfg_rdata),
         .drop_inc        (drop_inc),
         .ur_inc          (ur_inc),
+        .end_drop_inc    (5'd0),
+        .end_ur_inc      (5'd0),
         .link_en         (link_en),
         .mem_base        (mem_base),
         .mem_limit       (mem_limit),
@@ -244,7 +246,9 @@ module ingress_tb;
     genvar ch;
     generate
         for (ch = 0; ch < CHAINS; ch = ch + 1) begin : g_chain
-            slot_alloc u_slots (
+            slot_alloc #(
+                .UPLINK (ch == 1)
+            ) u_slots (
                 .clk             (clk),
                 .rst_n           (rst_n),
                 .restart         (ch == 0 ? rx_restart : 1'b0),
@@ -283,6 +287,7 @@ module ingress_tb;
                 .clk        (clk),
                 .rst_n      (rst_n),
                 .scan_en    (1'b0),
+                .tile_id    (TILE_ID),
                 .wr_valid   (wr_valid[ch]),
                 .wr_macro   (wr_macro[ch]),
                 .wr_line    (wr_line[ch]),
@@ -294,6 +299,7 @@ module ingress_tb;
                 .gnt_slot   (gnt_slot[ch]),
                 .gnt_dbeats (gnt_dbeats[ch]),
                 .gnt_first  (gnt_first[ch]),
+                .gnt_ur     (1'b0),         // no link is down here
                 .bo_valid   (bo_valid[ch]),
                 .bo_sop     (bo_sop[ch]),
                 .bo_eop     (bo_eop[ch]),
@@ -334,7 +340,7 @@ module ingress_tb;
 
     function automatic logic [2:0]  fmt_of(tlp_t t);   return t.hdr[31:29]; endfunction
     function automatic logic [4:0]  type_of(tlp_t t);  return t.hdr[28:24]; endfunction
-    function automatic int          len_of(tlp_t t);   return t.hdr[30] ? int'(t.hdr[9:0]) : 0; endfunction
+    function automatic int          len_of(tlp_t t);   return t.hdr[30] ? (t.hdr[9:0] == 0 ? 1024 : int'(t.hdr[9:0])) : 0; endfunction
     function automatic int          hdw_of(tlp_t t);   return t.hdr[29] ? 4 : 3; endfunction
 
     function automatic logic [31:0] dw0(logic [2:0] fmt, logic [4:0] kind, int len);
@@ -526,7 +532,7 @@ module ingress_tb;
         logic [7:0]  bus;
         logic [3:0]  mem_hits;
         logic [3:0]  bus_hits;
-        bit          is_mem, is_io, is_cfg0, is_cfg1, is_cpl, is_msg, known, good;
+        bit          is_mem, is_io, is_cfg0, is_cfg1, is_cpl, is_msg, is_read, known, good;
         bit          routed, tile, with_data;
         int          target, len, klass;
         logic [31:0] value;
@@ -549,6 +555,7 @@ module ingress_tb;
         is_cfg1 = kind == 5'b00101;
         is_cpl  = kind == 5'b01010;
         is_msg  = kind[4:3] == 2'b10;
+        is_read = kind[4:1] == 4'b0000 && !fmt[1];
         known   = is_mem || is_io || is_cfg0 || is_cfg1 || is_cpl || is_msg;
         good    = !fmt[2] && known && (is_mem || (is_msg ? fmt[0] : !fmt[0])) && !(fmt[1] && (len == 0 || len > 32));
         routed  = 0;
@@ -588,7 +595,7 @@ module ingress_tb;
             e.hdr     = '0;
             e.hdr[31:0]  = {with_data ? 3'b010 : 3'b000, 5'b01010, 1'b0, t.hdr[22:20], 4'd0, 2'd0, t.hdr[13:12], 2'd0, with_data ? 10'd1 : 10'd0};
             e.hdr[63:32] = {(is_cfg0 || is_cfg1) ? d2[31:24] : 8'd0, 2'b00, TILE_ID, 3'b000, tile ? 3'b000 : 3'b001, 1'b0, 12'd4};
-            e.hdr[95:64] = {d1[31:16], d1[15:8], 1'b0, (is_cfg0 || is_cfg1) ? 7'd0 : {fmt[0] ? d3[6:2] : d2[6:2], 2'b00}};
+            e.hdr[95:64] = {d1[31:16], d1[15:8], 1'b0, is_read ? {fmt[0] ? d3[6:2] : d2[6:2], 2'b00} : 7'd0};
             e.pay     = '0;
             e.pay[31:0] = value;
             e.len     = with_data ? 1 : 0;
@@ -645,6 +652,7 @@ module ingress_tb;
     tlp_t link_queue[$];
     int   link_gap = 30;
     int   link_cut = 0;
+    bit   link_busy = 0;
     logic [7:0]  link_used_hdr  [3] = '{default: '0};
     logic [11:0] link_used_data [3] = '{default: '0};
 
@@ -665,14 +673,16 @@ module ingress_tb;
         logic [31:0] stream [0:63];
         forever begin
             @(negedge clk);
-            rx_valid = 0;
-            rx_sop   = 0;
-            rx_eop   = 0;
+            rx_valid  = 0;
+            rx_sop    = 0;
+            rx_eop    = 0;
+            link_busy = 0;
             if (link_queue.size() == 0 || !rst_n || rx_restart) continue;
             t = link_queue[0];
             if (!link_credit_ok(t)) continue;
             if ($urandom_range(0, 99) < link_gap) continue;
             void'(link_queue.pop_front());
+            link_busy = 1;
             c = credit_class(t);
             link_used_hdr[c]  = link_used_hdr[c] + 8'd1;
             link_used_data[c] = link_used_data[c] + 12'(data_credits(t));
@@ -734,13 +744,28 @@ module ingress_tb;
     // ------------------------------------------------------------------------
     tlp_t up_queue[$];
     int   up_gap = 20;
+    bit   up_busy = 0;
     int   up_hdr_credits  [3] = '{default: 0};
     int   up_data_credits [3] = '{default: 0};
+    int   up_excess       [3] = '{default: 0};
+    int   data_only_beats [3] = '{default: 0};
+    int   data_only_sum   [3] = '{default: 0};
 
+    // A header beat carries 0 to 8 data credits, a data-only beat (9 to 15)
+    // 1 to 7. Data-only beats return no more than the data credits charged
+    // beyond 8 per TLP.
     always @(posedge clk) begin
-        if (cr_valid[1]) begin
+        if (cr_valid[1] && cr_data[1] <= 4'd8) begin
             up_hdr_credits[cr_class[1]]  <= up_hdr_credits[cr_class[1]] + 1;
             up_data_credits[cr_class[1]] <= up_data_credits[cr_class[1]] + cr_data[1];
+        end else if (cr_valid[1]) begin
+            up_data_credits[cr_class[1]] <= up_data_credits[cr_class[1]] + cr_data[1] - 8;
+            data_only_beats[cr_class[1]] <= data_only_beats[cr_class[1]] + 1;
+            data_only_sum[cr_class[1]]   <= data_only_sum[cr_class[1]] + cr_data[1] - 8;
+            if (cr_data[1] - 8 > up_excess[cr_class[1]])
+                fail($sformatf("uplink class %0d: data-only beat of %0d with %0d charged beyond 8", cr_class[1], cr_data[1] - 8, up_excess[cr_class[1]]));
+            else
+                up_excess[cr_class[1]] <= up_excess[cr_class[1]] - (cr_data[1] - 8);
         end
     end
 
@@ -753,14 +778,17 @@ module ingress_tb;
             up_valid = 0;
             up_sop   = 0;
             up_eop   = 0;
+            up_busy  = 0;
             if (up_queue.size() == 0 || !rst_n) continue;
             t = up_queue[0];
             c = credit_class(t);
             if (up_hdr_credits[c] < 1 || up_data_credits[c] < data_credits(t)) continue;
             if ($urandom_range(0, 99) < up_gap) continue;
             void'(up_queue.pop_front());
+            up_busy = 1;
             up_hdr_credits[c]  = up_hdr_credits[c] - 1;
             up_data_credits[c] = up_data_credits[c] - data_credits(t);
+            if (data_credits(t) > 8) up_excess[c] = up_excess[c] + data_credits(t) - 8;
             disposition = classify(UP, t, e);
             record(1, disposition, e);
             sent[1]++;
@@ -780,7 +808,7 @@ module ingress_tb;
                 up_sop   = n == 0;
                 up_eop   = n == beats - 1;
                 up_hdr   = n == 0 ? (t.hdr[29] ? t.hdr : {32'd0, t.hdr[95:0]}) : 128'($urandom);
-                up_data  = t.pay[256*n +: 256];
+                up_data  = n < 4 ? t.pay[256*n +: 256] : {8{$urandom}};
             end
         end
     endtask
@@ -989,7 +1017,8 @@ module ingress_tb;
         shortfall = 0;
         for (int k = 0; k < 3; k++) begin
             if (a[k] > 32) fail($sformatf("chain %0d class %0d advertised %0d", c, k, a[k]));
-            if (b[k] < 8 * a[k] || b[k] > 256) fail($sformatf("chain %0d class %0d data credits %0d for %0d headers", c, k, b[k], a[k]));
+            if (b[k] > 256 || (b[k] < 8 * a[k] && !(c == 1 && up_excess[k] > 0)))
+                fail($sformatf("chain %0d class %0d data credits %0d for %0d headers", c, k, b[k], a[k]));
             if (h[k] < a[k]) fail($sformatf("chain %0d class %0d held %0d below advertised %0d", c, k, h[k], a[k]));
             shortfall += h[k] < 8 ? 8 - h[k] : 0;
         end
@@ -1014,7 +1043,8 @@ module ingress_tb;
                 if (out_hdr > 32) fail($sformatf("link class %0d: %0d header credits outstanding", k, out_hdr));
                 if (out_data > 256 || out_data < 8 * out_hdr) fail($sformatf("link class %0d: %0d data credits for %0d headers", k, out_data, out_hdr));
                 if (up_hdr_credits[k] < 0 || up_hdr_credits[k] > 32) fail($sformatf("uplink class %0d: %0d header credits", k, up_hdr_credits[k]));
-                if (up_data_credits[k] < 8 * up_hdr_credits[k] || up_data_credits[k] > 256) fail($sformatf("uplink class %0d: %0d data credits", k, up_data_credits[k]));
+                if (up_data_credits[k] > 256 || (up_data_credits[k] < 8 * up_hdr_credits[k] && up_excess[k] == 0))
+                    fail($sformatf("uplink class %0d: %0d data credits for %0d headers", k, up_data_credits[k], up_hdr_credits[k]));
             end
         end
     end
@@ -1049,12 +1079,24 @@ module ingress_tb;
     // ------------------------------------------------------------------------
     // Sequences
     // ------------------------------------------------------------------------
+    function automatic int outstanding(int k);
+        return int'(8'(hdr_limit[0][8*k +: 8] - link_used_hdr[k]));
+    endfunction
+
+    function automatic bit full_credits();
+        for (int k = 0; k < 3; k++) begin
+            if (outstanding(k) != 32 || 12'(data_limit[0][12*k +: 12] - link_used_data[k]) != 12'd256) return 0;
+            if (up_hdr_credits[k] != 32 || up_data_credits[k] != 256) return 0;
+        end
+        return 1;
+    endfunction
+
     function automatic bit idle();
         for (int c = 0; c < CHAINS; c++) begin
             for (int q = 0; q < 4; q++) if (expected[c][q].size() != 0) return 0;
             if (window[c].size() != 0 || due[c].size() != 0 || plan_valid[c]) return 0;
         end
-        return link_queue.size() == 0 && up_queue.size() == 0 && !rx_valid && !up_valid;
+        return link_queue.size() == 0 && up_queue.size() == 0 && !link_busy && !up_busy && !rx_valid && !up_valid;
     endfunction
 
     task automatic drain(string phase, int limit = 200000);
@@ -1073,6 +1115,18 @@ module ingress_tb;
             end
         end
         repeat (20) @(negedge clk);
+
+        // Idle inputs grant their full credits again, so nothing is owed
+        start = cycle;
+        while (!full_credits() && cycle - start < 300) @(negedge clk);
+        if (!full_credits()) begin
+            fail($sformatf("%s: credits not restored at idle", phase));
+            for (int k = 0; k < 3; k++)
+                $display("  class %0d: link %0d %0d, uplink %0d %0d", k, outstanding(k),
+                         int'(12'(data_limit[0][12*k +: 12] - link_used_data[k])), up_hdr_credits[k], up_data_credits[k]);
+        end
+        up_excess = '{default: 0};
+
         for (int c = 0; c < CHAINS; c++) begin
             int port;
             port = c == 0 ? LINK : UP;
@@ -1255,6 +1309,32 @@ module ingress_tb;
         link_queue.push_back(message(1, 3'b000, 8'd0, 2));
     endtask
 
+    // Uplink TLPs charged beyond 8 data credits, each alone at idle. Each is
+    // dropped or ended, and data-only beats return what its header credit
+    // beat could not.
+    task automatic data_only_test();
+        tlp_t cases [$];
+        cases.push_back(raw(3'b011, 5'b00000, 0));
+        cases.push_back(raw(3'b010, 5'b00000, 64));
+        cases.push_back(raw(3'b010, 5'b01100, 40));
+        cases.push_back(completion(1, 8'd250, 100));
+        foreach (cases[n]) begin
+            int c;
+            int owed;
+            int beats;
+            int sum;
+            c     = credit_class(cases[n]);
+            owed  = data_credits(cases[n]) - 8;
+            beats = data_only_beats[c];
+            sum   = data_only_sum[c];
+            up_queue.push_back(cases[n]);
+            drain($sformatf("data-only beats, class %0d", c));
+            if (data_only_beats[c] - beats != (owed + 6) / 7 || data_only_sum[c] - sum != owed)
+                fail($sformatf("class %0d: %0d data-only beats of %0d, expected %0d of %0d", c,
+                               data_only_beats[c] - beats, data_only_sum[c] - sum, (owed + 6) / 7, owed));
+        end
+    endtask
+
     // Slot reuse: all ones, then all zeros, several times over every slot
     task automatic reuse_test();
         for (int round = 0; round < 2; round++) begin
@@ -1306,10 +1386,6 @@ module ingress_tb;
         link_used_hdr  = '{default: '0};
         link_used_data = '{default: '0};
     endtask
-
-    function automatic int outstanding(int k);
-        return int'(8'(hdr_limit[0][8*k +: 8] - link_used_hdr[k]));
-    endfunction
 
     task automatic restart_test();
         int stored;
@@ -1400,6 +1476,7 @@ module ingress_tb;
         drain("length sweep");
         ended_requests();
         drain("ended requests");
+        data_only_test();
         cut_test();
         counter_tests();
         reuse_test();

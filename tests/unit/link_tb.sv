@@ -9,13 +9,14 @@ module link_tb;
     // Settings
     // ========================================================================
 
-    localparam int CORE_HALF = 625;
-    localparam int LINK_HALF = 500;
-    localparam int MIN_RESET = 10000;
-    localparam int RING      = 4096;
-    localparam int BEAT_RING = 64;
-    localparam int P_HCAP    = 12;
-    localparam int P_DCAP    = 48;
+    localparam int CORE_HALF  = 625;
+    localparam int LINK_HALF  = 500;
+    localparam int MIN_RESET  = 10000;
+    localparam int RING       = 4096;
+    localparam int BEAT_RING  = 64;
+    localparam int P_HCAP     = 12;
+    localparam int P_DCAP     = 48;
+    localparam int TX_ENTRIES = 20;
 
     string test_name;
     int    seed;
@@ -178,7 +179,9 @@ module link_tb;
         .rx_read_run   (rx_read_run)
     );
 
-    link_tx u_tx (
+    link_tx #(
+        .TX_ENTRIES (TX_ENTRIES)
+    ) u_tx (
         .clk            (core_clk),
         .rst_n          (core_rst_n),
         .link_clk       (link_clk),
@@ -538,11 +541,12 @@ module link_tb;
 
         // Halves from the tile, taken at an edge that ends a cycle in which
         // the partner's ready is high. After a low of one cycle the rest of
-        // a TLP would arrive as a fragment.
+        // a TLP would arrive as a fragment. A link reset ends the TLP that the
+        // tile was sending, also one whose reset falls at this edge.
         t_since_sop = t_since_sop + 1;
-        if (!p_ready_history[0]) begin
+        if (!p_ready_history[0] || !link_rst_n) begin
             p_rx_open = 1'b0;
-        end else if (link_rst_n && t_valid) begin
+        end else if (t_valid) begin
             t_halves = t_halves + 1;
             if (t_sop) begin
                 if (t_since_sop < 2) begin
@@ -1013,7 +1017,7 @@ module link_tb;
             for (int k = 0; k < BEAT_RING; k++) begin
                 ring_valid[k] = 1'b0;
             end
-            x_space = 16;
+            x_space = TX_ENTRIES;
             x_busy  = 0;
             if (x_tx_ok_last) begin
                 tx_epoch = tx_epoch + 1;
@@ -1042,12 +1046,12 @@ module link_tb;
                     x_cons_h[c] = 0;
                     x_cons_d[c] = 0;
                 end
-                x_space    = 16;
+                x_space    = TX_ENTRIES;
                 tx_session = tx_session + 1;
             end else begin
                 x_space = x_space + int'(txf_freed);
             end
-            if ((x_space > 16) || (x_space < 0)) begin
+            if ((x_space > TX_ENTRIES) || (x_space < 0)) begin
                 fail($sformatf("scheduler: FIFO space %0d out of range", x_space));
             end
             if (x_busy > 0) begin
@@ -1137,9 +1141,16 @@ module link_tb;
         end
         core_rst_last = core_rst_n;
 
-        // Occupancy of the transmit FIFO at each write
+        // Occupancy of the transmit FIFO at each write. A pointer is a lap
+        // bit over an entry number below TX_ENTRIES.
         if (u_tx.entry_write) begin
-            index = int'(5'(u_tx.wr_bin - u_tx.rd_view_bin));
+            index = int'(u_tx.wr_bin[4:0]) - int'(u_tx.rd_view_bin[4:0]);
+            if (u_tx.wr_bin[5] != u_tx.rd_view_bin[5]) begin
+                index = index + TX_ENTRIES;
+            end
+            if ((index < 0) || (index >= TX_ENTRIES)) begin
+                fail($sformatf("transmit FIFO written with %0d entries held", index));
+            end
             if (index > max_tx_occupancy) begin
                 max_tx_occupancy = index;
             end

@@ -4,7 +4,8 @@
 `timescale 1ns/1ps
 
 module sched_tb #(
-    parameter int W = 16
+    parameter int W          = 16,
+    parameter int TX_ENTRIES = 16
 );
 
     localparam int SLOTS = 128;
@@ -140,7 +141,10 @@ module sched_tb #(
         end
     endgenerate
 
-    sched #(.W(W)) u_sched (
+    sched #(
+        .W          (W),
+        .TX_ENTRIES (TX_ENTRIES)
+    ) u_sched (
         .clk            (clk),
         .rst_n          (rst_n),
         .cand_valid     (cand_valid),
@@ -544,7 +548,7 @@ module sched_tb #(
         for (int o = 0; o < 4; o++) begin
             fifo_fill[o] += fifo_write[o][e % RING];
             fifo_write[o][e % RING] = 0;
-            if (fifo_fill[o] > 16)
+            if (fifo_fill[o] > TX_ENTRIES)
                 fail($sformatf("link %0d TX FIFO holds %0d entries", o, fifo_fill[o]));
             drain_acc[o] += drain_num;
             if (fifo_fill[o] > 0 && drain_acc[o] >= drain_den && link_open[o]) begin
@@ -1370,10 +1374,10 @@ module sched_tb #(
         void'(enqueue(0, P, 1, 1, 3));
         void'(enqueue(2, P, 1, 1, 3));
 
-        // Link 0 with its FIFO stopped: eleven one-entry TLPs leave room for
-        // one largest TLP. A one-entry TLP granted then leaves no such room
-        // for a five-entry TLP that follows it by one edge.
-        for (int k = 0; k < 11; k++)
+        // Link 0 with its FIFO stopped: one-entry TLPs until the room left
+        // holds one largest TLP. A one-entry TLP granted then leaves no such
+        // room for a five-entry TLP that follows it by one edge.
+        for (int k = 0; k < TX_ENTRIES - 5; k++)
             void'(enqueue(3, NP, 0, 0, 3));
         repeat (60) @(negedge clk);
         void'(enqueue(3, NP, 0, 0, 3));
@@ -1384,8 +1388,8 @@ module sched_tb #(
             fail($sformatf("boundary: %0d uplink grants on data credit for one", grants_by_out[4]));
         if (grants_by_out[1] != 1)
             fail($sformatf("boundary: %0d link 1 grants on header credit for one", grants_by_out[1]));
-        if (grants_by_out[0] != 12)
-            fail($sformatf("boundary: %0d link 0 grants with room for 16 entries", grants_by_out[0]));
+        if (grants_by_out[0] != TX_ENTRIES - 4)
+            fail($sformatf("boundary: %0d link 0 grants with room for %0d entries", grants_by_out[0], TX_ENTRIES));
         $display("    link 0 FIFO holds %0d entries with its link stopped", fifo_fill[0]);
         return_credits(4, CPL, 1, 1);
         return_credits(1, P, 1, 0);
