@@ -635,11 +635,11 @@ Core                             300.240 x 421.200 um, 126,461 um2
 Utilization at floorplan         51.8%
 ===============================  ==================================
 
-Later RTL changes fill the frozen core further. The netlist of layout run 21,
-with the 20-entry TX FIFOs of section 6.2, has 171,655 cells and 75,259
-flip-flops, which take 37,714 um2 at the size of the scan twins. Its starting
-utilization is therefore 54.1%, 2.1 points above the target, and it is
-listed among the open items. The placement of run 21 reads 55.6%.
+Later RTL changes fill the frozen core further. The netlist of layout run 22,
+with the 20-entry TX FIFOs of section 6.2, has 171,561 standard cells and
+75,279 flip-flops, which take 37,714 um2 at the size of the scan twins. Its
+starting utilization is therefore 54.1%, 2.1 points above the target, and it
+is listed among the open items. The placement of run 22 reads 55.6%.
 
 7 Window Depth and Size
 =======================

@@ -61,6 +61,10 @@ T5    routed (trial)     8      158,208      -139.6 at       met        \-      
       fail, crossings                        off)                                   both
 20    routed, sign-off   8      163,766      +16.5 (sign-    met        0           met,  not kept   40,069
       fail, time-out                         off)                                   both
+21    routed             8      171,635      +1.5 (flow      met        0           met,  not kept   42,626
+                                             extraction)                            both
+22    routed             8      171,561      +1.1 (flow      met        0           met,  not kept   42,072
+                                             extraction)                            both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
 Detailed routing ended with no violation in runs 7 to 19. Run 18 is
@@ -70,7 +74,10 @@ hand-off views, then the whole sign-off run at commit aa57b06 on the same
 build, which failed on one crossings item (runs/, release 1.1). Run 20 is
 release 1.2: ``make signoff`` at commit b74a8ff from a clean clone, in one
 piece, whose sign-off run failed when its shift port audit ran into the
-time-out (runs/, release 1.2). Run 16 is
+time-out (runs/, release 1.2). Runs 21 and 22 are ``make synth layout
+final-files`` after the six RTL repairs, run 22 with the review's
+scheduler mend (runs/, six repairs); no whole sign-off run was made for
+them. Run 16 is
 ``make signoff`` from a clean checkout at commit 5515b95, with the same
 databases as run 15. Run 17 is ``make signoff`` from a clean checkout at
 commit 3c8157e, with the same databases again, and its whole sign-off run
@@ -104,6 +111,9 @@ T10    Clock tree trials                    tree step priced for the wide rule: 
                                             routed, the flow cleaned of both trials
 20     Release 1.2                          crossings fixed and passed; flow cleaned;
                                             shift port audit timed out
+21-22  Six repairs                          six RTL defects repaired with tests, TX FIFO
+                                            of 20 entries, claims from the pointer;
+                                            starting utilization 54.1%, open
 =====  ===================================  ==========================================
 
 Run 6 is the placement of the continuous integration at commit a5a9737,
