@@ -490,7 +490,7 @@ Its findings are listed in the following table.
        cycles for the transmit session start, which its own path of at
        least 27 ns cannot reach.
      - low
-     - Both give the 26 to 32 link cycles measured in simulation, and 9.4
+     - Both give the 26 to 33 link cycles measured in simulation, and 9.4
        gives the path that sets it.
      - +test=partner_reset, which prints the range.
    * - B8

@@ -456,7 +456,7 @@ In the tile's transmit direction the following rules hold.
   session is complete, and a copy of the partner's limits taken in the new
   session has crossed into the core clock domain. When TLPs for link K are
   waiting and the partner's limits of the new session reached the tile before
-  R rose, the first half of the new session is on the pins 26 to 32 link
+  R rose, the first half of the new session is on the pins 26 to 33 link
   cycles after R rises, in simulation.
 * Partner limits are zero at the start of the transmit session. The tile drops
   every partner update that it samples at the link_clk edge at which R falls

@@ -854,7 +854,7 @@ consumed counts can then restart at zero, even after a core reset during a
 receive restart. The transmit session starts once R is high, the TX FIFO
 flush has ended, and a copy of the partner's limits taken in the new session
 has reached the core, and sched grants to the link only from then on. The
-first half of the new session is on the pins 26 to 32 link cycles after R
+first half of the new session is on the pins 26 to 33 link cycles after R
 rises, with TLPs waiting and the partner's limits known before R rose. The
 link side of link_tx treats linkK_rx_ready low as a stop, so the TX FIFO
 flush of the ended session closes only after R rises, and its request and
@@ -916,7 +916,7 @@ Minimum link_rst_n low, link cycles                                  18         
 Minimum linkK_tx_ready low, link cycles                              4            1
 linkK_rx_ready low after linkK_tx_ready is sampled low, link cycles  4 at most    1
 linkK_rx_ready low after core_rst_n low, link cycles                 4 at most    3, or 4 at most
-Transmit session start after linkK_rx_ready rises, link cycles       64 at most   26 to 32      
+Transmit session start after linkK_rx_ready rises, link cycles       64 at most   26 to 33      
 Partner updates dropped after either ready falls, link cycles        \-           5, or 6 after P
 ===================================================================  ===========  ===============
 

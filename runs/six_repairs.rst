@@ -112,6 +112,12 @@ cycles of each stream are now counted apart as a figure (0 in run 22), and
 the rate is judged over the 1000 link cycles after them, where the RTL
 before the repairs still fails.
 
+The bench also measures the first half of a new transmit session after R
+rises, with TLPs waiting and the partner's limits known. Over 48 sessions
+it came 26 to 31 link cycles after R in Verilator at seed 1 and 26 to 32 in
+the other simulator, and over 16 sessions 26 to 33 at seed 3. The
+specifications give 26 to 33, where they gave about 15.
+
 3 Review
 ========
 
