@@ -157,6 +157,15 @@ Starting utilization            52.4%         54.1%         54.1%
 Flip-flops (synthesis)          70,824        75,259        75,279
 ==============================  ============  ============  ============
 
+The sign-off command's slack and electrical checks ran on the layout of
+run 22 alone (``signoff run ... --only slack,electrical -j 6``, 41 min on a
+busy machine) and passed, 39 of 39 and 13 of 13 items. Setup at SS is
++10.2 ps in func, from an uplink data input port into its port register in
+the uplink parser, and +4,461.9 ps in shift. Hold is +21.4, +13.1 and +4.5
+ps at SS, TT and FF in func, and +24.3, +15.6 and +5.7 ps in shift; the
+paths through the macro pins are estimates. The worst S2 path is not the
+worst setup path of the tile.
+
 The setup margin of the flow fell from +15.3 to about +1 ps. The claim
 choice lengthens S2 by about three gate levels, and the deeper TX FIFO
 lengthens the link side's read loop.
@@ -183,3 +192,10 @@ audits have not judged it. The scan shift bench, the reset check and the
 clock power of run 22 were not run. The protocol models were not rerun for
 the scheduler's turns, since their ordering and credit properties do not
 rest on the arbiter's priority. B1 and B4 of the review have no test yet.
+
+The continuous integration at commit 920f5aa passed all six steps in 16 min
+21 s from a clean clone with an empty HOME, with lines and branches covered
+at 99.7% and 99.3% and mutants caught at 90% (27 of 30) and 95% (19 of 20).
+Its survivors are 6, 13 and 15, answered by the proofs of release 1.2, and
+a new one, 102, an inverted bit 6 of the 8-bit repeat count in link0's
+transmit unit, for which no better test was written in this round.
