@@ -163,8 +163,8 @@ busy machine) and passed, 39 of 39 and 13 of 13 items. Setup at SS is
 +10.2 ps in func, from an uplink data input port into its port register in
 the uplink parser, and +4,461.9 ps in shift. Hold is +21.4, +13.1 and +4.5
 ps at SS, TT and FF in func, and +24.3, +15.6 and +5.7 ps in shift; the
-paths through the macro pins are estimates. The worst S2 path is not the
-worst setup path of the tile.
+paths through the macro pins are estimates. The worst S2 path, from a window entry of the uplink input into
+sched's grant registers (gnt_dbeats_q), has +98.2 ps at SS in func.
 
 The setup margin of the flow fell from +15.3 to about +1 ps. The claim
 choice lengthens S2 by about three gate levels, and the deeper TX FIFO
