@@ -198,4 +198,10 @@ The continuous integration at commit 920f5aa passed all six steps in 16 min
 at 99.7% and 99.3% and mutants caught at 90% (27 of 30) and 95% (19 of 20).
 Its survivors are 6, 13 and 15, answered by the proofs of release 1.2, and
 a new one, 102, an inverted bit 6 of the 8-bit repeat count in link0's
-transmit unit, for which no better test was written in this round.
+transmit unit. With that bit inverted at the adder's input the count still
+runs through all 256 values, 0, 65, 2, 67 and so on, so the limits are
+still repeated once in every 256 link cycles, only at another phase after
+the link reset. The Interface Specification (section 4.1) asks for a repeat
+at least once in every 512 link cycles and leaves the phase free, so no
+test at the ports can fail on it without checking a phase that the
+specification does not give. This answer is by reasoning; no proof was run.
