@@ -188,8 +188,9 @@ input that adds 5% of the cell area (55.6%).
 
 The whole sign-off run of the RTL of this round was not made, so crossings,
 rtl, equiv, gatesim, mutants, coverage, drc, lvs, ir, power and the port
-audits have not judged it. The scan shift bench, the reset check and the
-clock power of run 22 were not run. The protocol models were not rerun for
+audits have not judged it. On run 22 the scan shift bench passed on the
+routed netlist, with 16 chains of 4,704 to 4,705 flops, and the four-state
+reset check passed on the head's RTL; the clock power was not measured. The protocol models were not rerun for
 the scheduler's turns, since their ordering and credit properties do not
 rest on the arbiter's priority. B1 and B4 of the review have no test yet.
 
