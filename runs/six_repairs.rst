@@ -21,8 +21,8 @@ frozen outline, on a machine with 15 cores and 47 GB:
   floorplan check and the hand-off views were made on the same build.
 
 The whole sign-off run was not made for either layout. Of the sign-off
-command's checks only design and bench ran on the RTL of run 22, and slack
-and electrical on its layout (section 4). So none of the RTL of this round
+command's checks only design and bench ran on the RTL of run 22, and slack,
+electrical and crossings on its layout (section 4). So none of the RTL of this round
 is signed off.
 
 2 Defects and repairs
@@ -166,6 +166,11 @@ ps at SS, TT and FF in func, and +24.3, +15.6 and +5.7 ps in shift; the
 paths through the macro pins are estimates. The worst S2 path, from a window entry of the uplink input into
 sched's grant registers (gnt_dbeats_q), has +98.2 ps at SS in func.
 
+The crossings check also ran on run 22 alone (``--only crossings -j 4``,
+264 s) and passed all 8 items, with the TX FIFO's 40-state Gray pointers
+behind their synchronizers; it judges structure only and leaves the Gray
+coding to the bench's one-bit assertion.
+
 The setup margin of the flow fell from +15.3 to about +1 ps. The claim
 choice lengthens S2 by about three gate levels, and the deeper TX FIFO
 lengthens the link side's read loop.
@@ -186,9 +191,9 @@ input that adds 5% of the cell area (55.6%).
 5 What was not run
 ==================
 
-The whole sign-off run of the RTL of this round was not made, so crossings,
-rtl, equiv, gatesim, mutants, coverage, drc, lvs, ir, power and the port
-audits have not judged it. On run 22 the scan shift bench passed on the
+The whole sign-off run of the RTL of this round was not made, so rtl,
+equiv, gatesim, drc, lvs, ir, power and the port audits have not judged
+it; mutants and coverage ran in the continuous integration. On run 22 the scan shift bench passed on the
 routed netlist, with 16 chains of 4,704 to 4,705 flops, and the four-state
 reset check passed on the head's RTL; the clock power was not measured. The protocol models were not rerun for
 the scheduler's turns, since their ordering and credit properties do not
