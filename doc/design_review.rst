@@ -427,15 +427,22 @@ Its findings are listed in the following table.
        steps every cycle, and only when its own port is ready in that same
        cycle. In three of the four phases the two never meet, the UR is
        never sent while the writes last, and four such reads fill the
-       input's non-posted share of the window.
+       input's non-posted share of the window. With 2-beat writes no phase
+       meets, since the pointer of output 4 reaches the uplink only in a
+       cycle in which it does not request.
      - high
      - Open. The fix asked for gives each input its own answer turn among
        the down links, held on link K while the input has a non-posted head
        for K, so that the answered request requests its own port in every
        cycle and the 24-grant bound covers it. It is not made in this round.
-     - None yet. A link_down case with link2 down, three links saturating
-       the uplink with 4-beat and with 2-beat writes, and MRds for link2 in
-       each of the four turn phases.
+     - +test=down_answer, a listed miss run on its own outside the bench
+       list (``make bench-open``). Link2 is down, links 0, 1 and 3 saturate
+       the uplink with 4-beat and then 2-beat writes, restarted in each
+       phase of core_clk modulo 4, and bursts of four MRds for link2 follow
+       from the uplink. Each UR completion is checked on up_tx within the
+       bound of the tl_tile Interface Specification, section 9, and link2's
+       pins are checked idle. It fails on the RTL of the head, and passes
+       with +no_writes.
    * - B2
      - The four added TX FIFO entries of each link and the other changes of
        the round raise the starting utilization of the frozen core from
