@@ -63,8 +63,8 @@ T5    routed (trial)     8      158,208      -139.6 at       met        \-      
       fail, time-out                         off)                                   both
 21    routed             8      171,635      +1.5 (flow      met        0           met,  not kept   42,626
                                              extraction)                            both
-22    routed             8      171,561      +1.1 (flow      met        0           met,  not kept   42,072
-                                             extraction)                            both
+22    routed, sign-off   8      171,561      +10.2 (sign-    met        0           met,  not kept   42,072
+      pass                                   off)                                   both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
 Detailed routing ended with no violation in runs 7 to 19. Run 18 is
@@ -76,15 +76,17 @@ release 1.2: ``make signoff`` at commit b74a8ff from a clean clone, in one
 piece, whose sign-off run failed when its shift port audit ran into the
 time-out (runs/, release 1.2). Runs 21 and 22 are ``make synth layout
 final-files`` after the six RTL repairs, run 22 with the review's
-scheduler mend (runs/, six repairs); no whole sign-off run was made for
-them. Run 16 is
+scheduler mend (runs/, six repairs). Run 22 is also release 1.3: ``make
+signoff`` at commit b1c2e12 from a clean clone, in one piece, rebuilt the
+same layout, and its whole sign-off run gave SIGNOFF PASS (runs/, release
+1.3). Run 16 is
 ``make signoff`` from a clean checkout at commit 5515b95, with the same
 databases as run 15. Run 17 is ``make signoff`` from a clean checkout at
 commit 3c8157e, with the same databases again, and its whole sign-off run
 gave SIGNOFF PASS. Trials T1 to T7 took the RTL of run 10 and the flow
 changes of their record; T6 and T7 were stopped after the clock tree. In
-the sign-off runs of runs 10, 16 and 17, drc found no marker beyond the rules
-that stock blocks break, in 267 of the die's 1,333 windows.
+the sign-off runs of runs 10, 16, 17, 20 and 22, drc found no marker beyond
+the rules that stock blocks break, in 267 of the die's 1,333 windows.
 
 The records of the runs that decided something are listed below.
 
@@ -114,6 +116,8 @@ T10    Clock tree trials                    tree step priced for the wide rule: 
 21-22  Six repairs                          six RTL defects repaired with tests, TX FIFO
                                             of 20 entries, claims from the pointer;
                                             starting utilization 54.1%, open
+22     Release 1.3                          SIGNOFF PASS; 4 h 11 min and 23.4 GB for
+                                            the whole of make signoff
 =====  ===================================  ==========================================
 
 Run 6 is the placement of the continuous integration at commit a5a9737,
