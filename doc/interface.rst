@@ -616,11 +616,19 @@ unchanged when the link comes back. Ended TLPs are otherwise scheduled as
 every other TLP, in the order of section 9. TLPs in the queues follow as they
 reach the window.
 
-A non-posted request is answered in the turn of its link, which comes every
-4th core cycle. Its UR completion needs a CPL header credit of its own port,
-as every completion made by the tile does, and reaches the egress register 5
-core cycles after its grant (section 10). When its own port is a link that
-is down as well, the completion is dropped and counted in DROP_COUNT of the
+Each input answers the non-posted requests that it holds for links that are
+down one link at a time, in its own answer turn. The turn stays on link K
+while the input holds a non-posted request for link K that the orders of
+section 9 allow, and after each answer for link K it passes to the next down
+link for which the input holds such a request, in the order link0, link1,
+link2, link3 and round again. The oldest of these requests for link K is
+ready for its own port in every core cycle of the turn, as section 9 counts
+it, so the bound of section 9 covers it. Before the turn comes to link K, a
+request waits for at most three answers for each other down link of its
+input. Its UR completion needs a CPL header credit of its own port, as every
+completion made by the tile does, and reaches the egress register 5 core
+cycles after its grant (section 10). When its own port is a link that is
+down as well, the completion is dropped and counted in DROP_COUNT of the
 same input. A counter counts an ended TLP at the core_clk edge after its
 grant.
 
@@ -770,6 +778,13 @@ ready for an output in a core cycle when the orders above allow the oldest of
 its TLPs of some class for that output, the output holds that TLP's credits,
 the output has finished its earlier TLP and the input is sending no other
 TLP.
+
+A non-posted request held for a link that is down leaves through the
+input's own port as its UR completion (section 6.3). For this rule it counts
+as a TLP for the own port whose credit is one CPL header credit of that
+port, in the cycles in which its link holds the answer turn of its input.
+The turn stays on that link until the request is answered.
+
 Each output holds the turn of one input. When the output is granted to the
 input of the turn, or to any input in a cycle in which the input of the turn
 is not ready, the turn passes to the next input that is ready in that cycle,
@@ -778,7 +793,9 @@ input is granted while the input of the turn is ready, the turn stays.
 
 An input that is ready for an output in every cycle in which that output is
 granted is granted it before the output has been granted 25 times to other
-inputs, whatever the timing of credits. When no other output is granted in
+inputs, whatever the timing of credits. This covers a request held for a
+link that is down from the cycle in which its link takes the answer turn of
+its input. When no other output is granted in
 those cycles, the ready inputs take exact turns, and an input waits for at
 most one TLP of each other ready input. Among the classes of one input for one
 output, the choice rotates.

@@ -341,9 +341,21 @@ sched marks each window entry for a down link with one of three flags,
 registered from the entry's output and class and from the next value of the
 down flags. They are therefore registered together with the window's
 candidate bits and describe the same entry. The end flag marks a P, CPL or
-TCPL entry, the answer flag an NP entry for the down link of the turn, and
-the hold flag an NP entry for any other down link. The turn moves to the next
-link in every cycle.
+TCPL entry, the answer flag an NP entry for the down link of its input's
+answer turn, and the hold flag an NP entry for any other down link.
+
+Each input keeps its own answer turn, a one-hot register over the four
+links. The turn stays on link K while the input's window holds a non-posted
+candidate for link K, so that the head of group (K, NP) requests the
+diagonal in every cycle until it is granted, and the bound of section 5.2
+covers it. After a grant of that head, which sched takes from the grant
+registers at the next edge, the turn moves to the next down link with a
+non-posted candidate, or stays when there is none. The flags are registered
+from the turn register itself and act one cycle after it moves, so a head
+waits for at most three answers of each other down link of its input, and a
+request for a newly down link waits up to 2 cycles for its turn. The next
+turn is formed beside S2 from registers alone: the candidate bits, the
+entries' outputs and classes, the down flags and the grant registers.
 
 A down output is open in S2 without the session, credit and FIFO space
 checks. An ended entry passes the credit checks and is granted as one header
@@ -358,11 +370,13 @@ sched reports the UR. A held entry fails the header check. The class of a
 grant on the diagonal is always CPL for the credit counters.
 
 The window ranks an answered entry in its own group (K, NP), and sched records
-that group for its grant on the diagonal, with K the down link of the turn. On
-the next edge the entry is rank 0 of the group granted on the last edge and is
-not a head (section 5.1), so it is neither answered again nor sent when link K
-is up on that edge. Since only the entries of one down link are answered in a
-cycle, each input has at most one answered head on its diagonal.
+that group for its grant on the diagonal, with K the link of the answer turn
+that the flags of that cycle were registered with, which a second register
+per input keeps. On the next edge the entry is rank 0 of the group granted
+on the last edge and is not a head (section 5.1), so it is neither answered
+again nor sent when link K is up on that edge. Since each input answers the
+entries of one down link in a cycle, each input has at most one answered
+head on its diagonal.
 
 The new flags are registers that enter S2 beside the credit flags, and the
 new grant outputs are registers after the arbiter, shallower than the grant

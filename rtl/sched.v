@@ -343,21 +343,11 @@ module sched #(
     // has not run for 4096 cycles. Every TLP granted to it is then ended
     // without a beat on the crossbar, except that a non-posted request goes
     // to its own input port as an Unsupported Request completion.
-    //
-    // Requests are answered for one down link a cycle, so that the diagonal
-    // has one such group per input.
     reg  [12:0]     down_count [0:3];
     reg  [3:0]      down;                   // granted TLPs are ended
     reg  [3:0]      down_last;              // as it was for the last edge's grant
-    reg  [1:0]      turn;                   // down link whose requests are answered
     wire [3:0]      down_next;
-    wire [3:0]      turn_next;
-    wire [3:0]      turn_hot;               // down link answered in this cycle
-    wire [1:0]      turn_after;
     wire [4:0]      last_ended = {1'b0, down_last};
-
-    // The turn after this one wraps from link3 to link0
-    assign turn_after = turn + 2'd1;
 
     genvar q;
     generate
@@ -371,8 +361,6 @@ module sched #(
             end
 
             assign down_next[q] = ~link_en[q] | down_count[q][12];
-            assign turn_next[q] = (turn_after == q);
-            assign turn_hot[q]  = (turn == q);
         end
     endgenerate
 
@@ -380,11 +368,9 @@ module sched #(
         if (!rst_n) begin
             down      <= 4'd0;
             down_last <= 4'd0;
-            turn      <= 2'd0;
         end else begin
             down      <= down_next;
             down_last <= down;
-            turn      <= turn + 2'd1;
         end
     end
 
@@ -455,6 +441,58 @@ module sched #(
     endgenerate
 
     // ------------------------------------------------------------------------
+    // Answer turn per input
+    // ------------------------------------------------------------------------
+    // Each input answers the requests of one down link at a time, so that its
+    // diagonal carries one such group. The turn stays on a link while the
+    // input holds a non-posted candidate for it, so that its head requests
+    // the diagonal in every cycle until it is answered. After an answer of
+    // that link it moves to the next down link with a candidate, or stays.
+    //
+    // The entry flags take the turn from its register, and answer_hot keeps
+    // the turn that the flags of this cycle were registered with.
+    reg  [19:0] answer_turn;                // per input i at 4*i: down link answered next
+    reg  [19:0] answer_hot;                 // down link answered in this cycle
+    wire [19:0] answer_next;
+
+    generate
+        for (i = 0; i < 5; i = i + 1) begin : g_answer_turn
+            wire [3:0] turn = answer_turn[4*i +: 4];
+            wire [3:0] waiting;
+            wire [3:0] after;
+            wire       answered;
+            wire       stay;
+            reg  [3:0] np_outputs;
+            integer    k;
+
+            // Outputs of the non-posted candidates
+            always @(*) begin
+                np_outputs = 4'd0;
+                for (k = 0; k < W; k = k + 1)
+                    np_outputs = np_outputs | (ent_out[5*W*i + 5*k +: 4]
+                                               & {4{cand_valid[W*i+k] & ent_class[4*W*i + 4*k + 1]}});
+            end
+
+            assign waiting  = np_outputs & down_next;
+            assign answered = gnt_ur_q[i] & |(last_group[5*i +: 4] & turn);
+            assign stay     = (|(waiting & turn) & ~answered) | ~|waiting;
+            assign after    = rotate_pick(waiting, {turn[2:0], turn[3]});
+
+            assign answer_next[4*i +: 4] = stay ? turn : after;
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            answer_turn <= {5{4'b0001}};
+            answer_hot  <= {5{4'b0001}};
+        end else begin
+            answer_turn <= answer_next;
+            answer_hot  <= answer_turn;
+        end
+    end
+
+    // ------------------------------------------------------------------------
     // Entry eligibility
     // ------------------------------------------------------------------------
     wire [5*W-1:0]  eligible;
@@ -465,7 +503,7 @@ module sched #(
     wire [15*W-1:0] use_dbeats;
     wire [20*W-1:0] use_dcred;
     reg  [5*W-1:0]  end_flag;               // P, CPL or TCPL entry for a down link
-    reg  [5*W-1:0]  answer_flag;            // NP entry for the down link of the turn
+    reg  [5*W-1:0]  answer_flag;            // NP entry for the down link of its input's turn
     reg  [5*W-1:0]  hold_flag;              // NP entry for another down link
 
     assign out_open = {1'b1, (tx_ok & ~tx_restart & room_ok) | down};
@@ -505,8 +543,8 @@ module sched #(
                         hold_flag[W*i + e]   <= 1'b0;
                     end else begin
                         end_flag[W*i + e]    <= ~class_hot[1] & |(out_hot[3:0] & down_next);
-                        answer_flag[W*i + e] <= class_hot[1] & |(out_hot[3:0] & down_next & turn_next);
-                        hold_flag[W*i + e]   <= class_hot[1] & |(out_hot[3:0] & down_next & ~turn_next);
+                        answer_flag[W*i + e] <= class_hot[1] & |(out_hot[3:0] & down_next & answer_turn[4*i +: 4]);
+                        hold_flag[W*i + e]   <= class_hot[1] & |(out_hot[3:0] & down_next & ~answer_turn[4*i +: 4]);
                     end
                 end
 
@@ -971,13 +1009,13 @@ module sched #(
         end
 
         // An answered request is granted on the diagonal, but its own group
-        // is (K, NP) for the down link K of the turn.
+        // is (K, NP) for the down link K of its input's turn.
         for (i = 0; i < 5; i = i + 1) begin : g_group
             for (o = 0; o < 5; o = o + 1) begin : g_own_group
                 if (o == i) begin : g_own
                     assign group_out[5*i+o] = grant[5*i+o] & ~answer_granted[i];
                 end else if (o < 4) begin : g_link
-                    assign group_out[5*i+o] = grant[5*i+o] | (answer_granted[i] & turn_hot[o]);
+                    assign group_out[5*i+o] = grant[5*i+o] | (answer_granted[i] & answer_hot[4*i+o]);
                 end else begin : g_uplink
                     assign group_out[5*i+o] = grant[5*i+o];
                 end

@@ -185,6 +185,8 @@ module down_tb;
     int     open_count;
     int     ended_count;
     int     answered_count;
+    int     answers [INPUTS][4];        // answered reads by down link
+    int     last_slot [INPUTS];
     int     sent_count;
     int     hold_seen;
     int     freed_due [4];
@@ -238,6 +240,7 @@ module down_tb;
                     if (o_seen != i && !(i < 4 && u_sched.down_last[i])) fail($sformatf("input %0d: answer not routed to its own port", i));
                     if (gnt_dbeats[3*i +: 3] != 3'd0) fail($sformatf("input %0d: answer with data beats", i));
                     if (o_seen >= 0 && o_seen < 4) freed_due[o_seen] += 1;
+                    answers[b][slots[b][s].out] += 1;
                     answered_count = answered_count + 1;
                 end else if (slots[b][s].out < 4 && u_sched.down_last[slots[b][s].out]) begin
                     if (!end_drop[i]) fail($sformatf("input %0d: TLP for down link %0d granted without a drop", i, slots[b][s].out));
@@ -305,6 +308,7 @@ module down_tb;
                 break;
             end
         end
+        last_slot[b] = s;
         if (s < 0) begin
             @(negedge clk);
             return;
@@ -333,6 +337,62 @@ module down_tb;
             do out = rnd_range(0, 4); while (!outputs[out] || out == port[b]);
             enqueue(b, cls, out);
             if (rnd() % 4 == 0) @(negedge clk);
+        end
+    endtask
+
+    // ------------------------------------------------------------------------
+    // Answer turn between links 1 and 2
+    // ------------------------------------------------------------------------
+    // A read for link 2 waits behind two reads for link 1 and a stream of 60
+    // more. An answer of link 1 granted at edge g moves the turn at g+1, and
+    // the entry flags registered from the new turn at g+2 first act on the
+    // grant at g+3, so at most three answers of link 1 come before the read
+    // for link 2. The two reads ahead bring the turn to link 1 before the
+    // read for link 2 reaches the window, wherever the earlier steps left it.
+    task automatic rotation(int b);
+        int target;
+        int start [4];
+        int link1_before;
+        int waited;
+
+        start = answers[b];
+        enqueue(b, 1, 1);
+        enqueue(b, 1, 1);
+        enqueue(b, 1, 2);
+        target       = last_slot[b];
+        link1_before = answers[b][1];
+        if (target < 0) fail($sformatf("input %0d: no slot for the read for link 2", port[b]));
+
+        fork
+            for (int n = 0; n < 60; n++) enqueue(b, 1, 1);
+            begin
+                waited = 0;
+                while (target >= 0 && slots[b][target].busy && waited < 2000) begin
+                    @(negedge clk);
+                    waited = waited + 1;
+                end
+                if (target < 0 || slots[b][target].busy) begin
+                    fail($sformatf("input %0d: read for link 2 not answered", port[b]));
+                end else begin
+                    $display("INFO %0t ps: input %0d, read for link 2 answered after %0d answers for link 1",
+                             $time, port[b], answers[b][1] - link1_before);
+                    if (answers[b][1] - link1_before > 3) begin
+                        fail($sformatf("input %0d: read for link 2 waited for %0d answers for link 1", port[b],
+                                       answers[b][1] - link1_before));
+                    end
+                end
+            end
+        join
+
+        // Every read answered
+        waited = 0;
+        while ((answers[b][1] - start[1] < 62 || answers[b][2] - start[2] < 1) && waited < 2000) begin
+            @(negedge clk);
+            waited = waited + 1;
+        end
+        if (answers[b][1] - start[1] != 62 || answers[b][2] - start[2] != 1) begin
+            fail($sformatf("input %0d: %0d of 62 reads for link 1 and %0d of 1 for link 2 answered", port[b],
+                           answers[b][1] - start[1], answers[b][2] - start[2]));
         end
     endtask
 
@@ -366,6 +426,8 @@ module down_tb;
         end
         for (int b = 0; b < INPUTS; b++) begin
             enq_count[b] = 0;
+            last_slot[b] = -1;
+            for (int o = 0; o < 4; o++) answers[b][o] = 0;
             for (int o = 0; o < 5; o++) last_posted[b][o] = -1;
             for (int k = 0; k < 128; k++) begin
                 slots[b][k].busy    = 1'b0;
@@ -428,6 +490,15 @@ module down_tb;
             feed(1, 200, 5'b11111);
         join
         wait_empty("links back", 2000);
+
+        // Links 1 and 2 disabled, reads for both from each input
+        link_en = 4'b1001;
+        fork
+            rotation(0);
+            rotation(1);
+        join
+        wait_empty("answer turn between links 1 and 2", 2000);
+        link_en = 4'b1111;
 
         $display("SUMMARY sent %0d ended %0d answered %0d held turns %0d", sent_count, ended_count,
                  answered_count, hold_seen);
