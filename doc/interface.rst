@@ -687,9 +687,10 @@ Device field DW2[23:19] equals {2'b00, tile_id}. The Function field DW2[18:16]
 and the bus field are ignored for the match. The register byte address is
 {DW2[11:8], DW2[7:2], 2'b00}. A write takes the data DW from up_rx_data[31:0]
 and writes register bits [8j+7:8j] where first DW byte enable j is set. A
-read returns the register with disabled bytes as 0. Length and the last DW
-byte enables are ignored. An access to an unmapped address reads 0, ignores
-the write, and completes with SC.
+read returns the register with disabled bytes as 0. A CfgWr0 whose Length is
+malformed (section 3.2) is ended with UR and writes no register. Otherwise
+Length and the last DW byte enables are ignored. An access to an unmapped
+address reads 0, ignores the write, and completes with SC.
 
 8.2 Map
 -------

@@ -350,6 +350,7 @@ module tlp_parser #(
     wire [4:0]   head_type = head[28:24];
     wire         to_tile   = UPLINK & head_valid & alloc_ok & (head_type == TYPE_CFG0) &
                              (head_fmt[2] == 1'b0) & (head_fmt[0] == 1'b0) &
+                             ~(head_fmt[1] & length_bad(head[9:0])) &
                              (head[87:83] == {2'b00, tile_id});
 
     assign alloc_valid = head_valid;
