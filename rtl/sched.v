@@ -308,6 +308,9 @@ module sched #(
     reg  [24:0]      input_ptr;             // per output o at 5*o: input whose turn it is
     reg  [24:0]      ptr_after;             // first requester after the claimed input, last edge
     reg  [24:0]      claimed_last;          // per output, input claimed on the last edge
+    reg  [24:0]      turn_last;             // per output, input of the turn on the last edge
+    reg  [24:0]      held;                  // per output o at 5*o: input the output is held for
+    reg  [24:0]      allow;                 // 5*i+o: request passes the holds
     reg  [4:0]       chosen_last;           // output whose claim set the last diagonal
     reg  [9:0]       choice_order;          // outputs a < b: a chosen less recently than b
 
@@ -496,6 +499,7 @@ module sched #(
     // Entry eligibility
     // ------------------------------------------------------------------------
     wire [5*W-1:0]  eligible;
+    wire [5*W-1:0]  waiting;                // allowed by order and credit
     wire [25*W-1:0] out_col;                // (5*i+o)*W+e: entry e of input i goes to o
     wire [20*W-1:0] class_col;              // (4*i+c)*W+e: entry e of input i has class c
     wire [4:0]      out_open;
@@ -587,7 +591,8 @@ module sched #(
                 assign behind = |(out_hot & last_group[5*i +: 5]) & |(class_hot & last_class[4*i +: 4]);
                 assign head   = cand_valid[W*i+e] & (rank == behind);
 
-                assign eligible[W*i+e] = head & hdr_pass & data_pass & macro_pass;
+                assign waiting[W*i+e]  = head & hdr_pass & data_pass;
+                assign eligible[W*i+e] = waiting[W*i+e] & macro_pass;
 
                 // An answered request goes to its own input port
                 for (o = 0; o < 5; o = o + 1) begin : g_out_col
@@ -608,6 +613,7 @@ module sched #(
     // Requests and class choice per input and output
     // ------------------------------------------------------------------------
     wire [24:0]     request;                // 5*i+o
+    wire [24:0]     waits;                  // 5*i+o: input waits for the output
     wire [4*25-1:0] chosen;                 // class one-hot per 5*i+o
     wire [W*25-1:0] winner;                 // entry one-hot per 5*i+o
 
@@ -615,13 +621,15 @@ module sched #(
         for (i = 0; i < 5; i = i + 1) begin : g_pair_in
             for (o = 0; o < 5; o = o + 1) begin : g_pair_out
                 wire [W-1:0] to_out = eligible[W*i +: W] & out_col[(5*i+o)*W +: W];
+                wire [W-1:0] for_out = waiting[W*i +: W] & out_col[(5*i+o)*W +: W];
                 wire [3:0]   class_request;
 
                 for (c = 0; c < 4; c = c + 1) begin : g_class_req
                     assign class_request[c] = |(to_out & class_col[(4*i+c)*W +: W]);
                 end
 
-                assign request[5*i+o]         = |to_out & out_ready[o] & out_open[o] & in_open[i];
+                assign waits[5*i+o]           = |for_out;
+                assign request[5*i+o]         = |to_out & out_ready[o] & out_open[o] & in_open[i] & allow[5*i+o];
                 assign chosen[4*(5*i+o) +: 4] = rotate_pick(class_request, class_ptr[4*i +: 4]);
 
                 for (e = 0; e < W; e = e + 1) begin : g_sel
@@ -634,21 +642,24 @@ module sched #(
     // ------------------------------------------------------------------------
     // Claims of the outputs
     // ------------------------------------------------------------------------
-    // An output claims for the first input at or after its pointer that
-    // requests it. The claiming output chosen least recently picks the
+    // The turn of an output is the first input at or after its pointer that
+    // waits for it. An output claims for the first input at or after its
+    // pointer that requests it, which is the input of the turn whenever that
+    // input requests. The claiming output chosen least recently picks the
     // arbiter copy whose first step holds its claim, so that claim is always
     // granted. This choice reads this cycle's requests and runs beside the
     // copies.
     //
     // The last edge's grant is applied here from registers, to keep it off
-    // the end of the S2 path. At a grant to the claimed input the pointer
-    // moves to the first input after it that requested, and a grant to
-    // another input leaves the pointer. The output chosen on the last edge
+    // the end of the S2 path. At a grant to the claimed input of the turn
+    // the pointer moves to the first input after it that waited, and any
+    // other grant leaves the pointer. The output chosen on the last edge
     // becomes the most recent.
     wire [4:0]  to_claimed;
     wire [24:0] ptr_now;                    // per output, after the last edge
+    wire [24:0] turn;                       // per output, first waiting input from the pointer
     wire [24:0] claimed;                    // per output, first requester from the pointer
-    wire [24:0] first_after;                // per output, first requester after the claimed input
+    wire [24:0] first_after;                // per output, first waiting input after the claimed one
     wire [9:0]  order;                      // choice order after the last edge
     wire [24:0] less_recent;                // 5*o+x: output x chosen less recently than o
     wire [4:0]  claim;
@@ -660,17 +671,20 @@ module sched #(
     generate
         for (o = 0; o < 5; o = o + 1) begin : g_claim
             wire [4:0] column;
+            wire [4:0] wait_column;
 
-            assign to_claimed[o]     = |(xbar_sel_q[5*o +: 5] & claimed_last[5*o +: 5]);
+            assign to_claimed[o]     = |(xbar_sel_q[5*o +: 5] & claimed_last[5*o +: 5] & turn_last[5*o +: 5]);
             assign ptr_now[5*o +: 5] = to_claimed[o] ? ptr_after[5*o +: 5] : input_ptr[5*o +: 5];
 
             for (i = 0; i < 5; i = i + 1) begin : g_column
-                assign column[i] = request[5*i+o];
+                assign column[i]      = request[5*i+o];
+                assign wait_column[i] = waits[5*i+o];
             end
 
             assign claim[o]              = |column;
+            assign turn[5*o +: 5]        = first_from(wait_column, ptr_now[5*o +: 5]);
             assign claimed[5*o +: 5]     = first_from(column, ptr_now[5*o +: 5]);
-            assign first_after[5*o +: 5] = first_from(column, {claimed[5*o +: 4], claimed[5*o+4]});
+            assign first_after[5*o +: 5] = first_from(wait_column, {claimed[5*o +: 4], claimed[5*o+4]});
             assign out_chosen[o]         = claim[o] & ~|(claim & less_recent[5*o +: 5]);
         end
 
@@ -712,14 +726,69 @@ module sched #(
             input_ptr    <= {5{5'b00001}};
             ptr_after    <= 25'd0;
             claimed_last <= 25'd0;
+            turn_last    <= 25'd0;
             chosen_last  <= 5'd0;
             choice_order <= 10'h3ff;
         end else begin
             input_ptr    <= ptr_now;
             ptr_after    <= first_after;
             claimed_last <= claimed;
+            turn_last    <= turn;
             chosen_last  <= out_chosen;
             choice_order <= order;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    // Holds of the outputs
+    // ------------------------------------------------------------------------
+    // An output granted to another input while the input of its turn waits
+    // is held for that input from the second edge after the grant. A held
+    // output takes requests from that input alone, and the input requests
+    // only the outputs held for it. The hold ends at the grant to the input,
+    // or when the input no longer waits. The holds are formed beside S2 from
+    // the grant registers and act on the requests through one register.
+    wire [24:0] held_next;                  // per output o at 5*o
+    wire [4:0]  held_output;                // per output, held next cycle
+    wire [4:0]  held_input;                 // per input, some output held for it
+    wire [24:0] allow_next;                 // 5*i+o
+
+    generate
+        for (o = 0; o < 5; o = o + 1) begin : g_hold
+            wire [4:0] granted = xbar_sel_q[5*o +: 5];
+            wire [4:0] owner   = turn_last[5*o +: 5];
+            wire [4:0] hold    = held[5*o +: 5];
+            wire [4:0] wait_column;
+            wire       passed;
+
+            for (i = 0; i < 5; i = i + 1) begin : g_wait
+                assign wait_column[i] = waits[5*i+o];
+            end
+
+            // Granted to another input than the one of the turn
+            assign passed = |granted & ~|(granted & owner);
+
+            assign held_next[5*o +: 5] = |hold ? (hold & ~granted & wait_column)
+                                               : (owner & wait_column & {5{passed}});
+            assign held_output[o]      = |held_next[5*o +: 5];
+        end
+
+        for (i = 0; i < 5; i = i + 1) begin : g_held_input
+            assign held_input[i] = held_next[i] | held_next[5+i] | held_next[10+i] | held_next[15+i] | held_next[20+i];
+
+            for (o = 0; o < 5; o = o + 1) begin : g_allow
+                assign allow_next[5*i+o] = held_next[5*o+i] | (~held_output[o] & ~held_input[i]);
+            end
+        end
+    endgenerate
+
+    always @(posedge clk) begin
+        if (!rst_n) begin
+            held  <= 25'd0;
+            allow <= {25{1'b1}};
+        end else begin
+            held  <= held_next;
+            allow <= allow_next;
         end
     end
 
@@ -1078,6 +1147,8 @@ module sched #(
                 else $error("sched: entry granted on two edges in a row");
             assert (~|(out_chosen & ~claim_won))
                 else $error("sched: chosen claim not granted");
+            assert (~|(grant_by_out & ~held & {{5{|held[20 +: 5]}}, {5{|held[15 +: 5]}}, {5{|held[10 +: 5]}}, {5{|held[5 +: 5]}}, {5{|held[0 +: 5]}}}))
+                else $error("sched: held output granted to another input");
         end
     end
 
