@@ -48,7 +48,7 @@ sched             1       core_clk             Output credit counters and flags,
                                                down state
 xbar              1       core_clk             5x5 crossbar of 256-bit data and 128-bit header, selects
                                                registered and replicated for each 64-bit slice
-link_tx           4       core_clk, link_clk   Egress repacking into halves, 20-entry asynchronous FIFO,
+link_tx           4       core_clk, link_clk   Egress repacking into halves, 17-entry asynchronous FIFO,
                                                link output registers, crossing of the tile's limits
 up_egress         1       core_clk             Uplink output registers, uplink credit beats, up_rx_ready
 tile_regs         1       core_clk             Routing windows, link enables, error counters, in-band
@@ -242,12 +242,14 @@ the credits given less those consumed, which the credit beats raise and the
 grants lower, and which stays at zero while up_rx_ready is low. A link's
 consumed counts and flags restart when its transmit session starts.
 
-For a link output, sched counts the free entries of the TX FIFO, from 20 at
+For a link output, sched counts the free entries of the TX FIFO, from 17 at
 the start of the transmit session, less the entries of each grant and plus
-the entries that link_tx reports freed. The output takes a grant only while
-at least 5 entries are free, which holds a largest TLP, or at least 10 on the
-edge right after a grant to it. Section 6.2 derives the FIFO depth from this
-rule.
+the entries that link_tx reports released. The output takes a grant only
+while at least 5 entries are free, which holds a largest TLP, or at least 10
+on the edge right after a grant to it. link_tx reports the count from its
+copy of the release pointer without a register, so a release is in the space
+count one edge after it leaves the synchronizer. Section 6.2 derives the FIFO
+depth from this rule.
 
 The ordering rules and the credit protocol are checked by two models, the
 message model of the messages between the tile and its partners and the
@@ -407,62 +409,83 @@ entries, and 5 in the writer's synchronized view.
 6.2 Link TX FIFO
 ----------------
 
-The TX FIFO of each link holds 20 entries of two halves, and a TLP starts a
+The TX FIFO of each link holds 17 entries of two halves, and a TLP starts a
 new entry, so a largest TLP of 9 halves takes 5 entries. The link side starts
 a TLP only when all of its entries are in the FIFO. sched grants a TLP to the
 link only while it counts at least 5 free entries (section 5.3), and it counts
-an entry as taken from the grant of its TLP until link_tx reports it freed.
-The entries in flight between the two sides therefore count against the FIFO
-as well as those that it holds.
+an entry as taken from the grant of its TLP until link_tx reports it
+released. The entries in flight between the two sides therefore count
+against the FIFO as well as those that it holds.
 
-The loop from the link cycle in which the link side frees an entry to the
+The link side releases the entries of a TLP as it starts the TLP, one entry
+in each link cycle, and its published Gray pointer is this release pointer,
+not its read pointer. Entry j of a TLP, counted from 0, is released at the
+edge j + 1 of the TLP and read by the edge 2j + 2 (edge 9 for the single half
+of entry 4), at most four link cycles later. A released entry is written
+again no earlier than 10.0 ns after its release, which is the first core edge
+that samples the pointer, the second synchronizer flop, the space count and
+flag, the grant and the five cycles from the grant to the FIFO write. A TLP
+that is cut leaves released entries unread. The flush request is registered
+at the edge of the cut, and with its crossing at 1.0 ns the writer stops
+taking entries at most 4.75 ns later, at least 1.25 ns before it can reach
+an unread entry. The release pointer equals the read pointer at every start,
+so the release runs ahead of the reads by at most the TLP being sent, which
+an assertion in the RTL checks.
+
+The loop from the link cycle in which the link side releases an entry to the
 first half of a largest TLP that can use it is listed in the following table.
 
 ===========================================================  ==============
 Step                                                         Time
 ===========================================================  ==============
-Read pointer to the first core edge that samples it          up to 1.25 ns
-Synchronizer, freed count, space count and flag, grant       5.0 ns
+Release pointer to the first core edge that samples it       up to 1.25 ns
+Synchronizer, space count and flag, grant                    3.75 ns
 Grant to the write of the fifth entry (g+5 to g+9)           11.25 ns
 Write pointer to the first link edge that samples it         up to 1.0 ns
 Synchronizer, ready flags, first half into the read stage    3.0 ns
 ===========================================================  ==============
 
-At 800 MHz and 1.0 GHz the two waits for a sampling edge add up to 0.75 or
-1.75 ns, so the loop takes at most 21.0 ns. Each pointer crossing may take up
-to its maximum delay of 1.0 ns (section 8), which makes the loop at most
-23.0 ns.
+The 15.0 ns from the core edge that samples the release to the write of the
+fifth entry are a whole number of link cycles, so the two waits for a
+sampling edge add up to 1.0 or 2.0 ns and the loop takes at most 20.0 ns. Each pointer crossing may take up to its
+maximum delay of 1.0 ns (section 8), which makes the loop at most 22.0 ns.
 
-A TLP starts in the link cycle after the last half of the TLP ahead of it
-only when its grant finds 5 free entries while every entry that the link has
-freed in one loop time before that start still counts as taken. The FIFO
-therefore needs 5 entries more than the link frees in one loop time. The link
-frees entries fastest with TLPs of three halves, two entries in three link
-cycles, and five in nine with largest TLPs. The entries freed in one loop
-time and the depth that follows are listed in the following table.
+With largest TLPs, three TLPs of 15 entries are counted while the first of
+them is on the pins, and the fourth needs 3 of the first one's releases.
+Counted in link edges from the start of the first TLP, the third release is
+at edge 3 and the loop ends by edge 25, against edge 28 for the first half
+of the fourth TLP. This leaves 3 link cycles to spare with both crossings at
+their maximum delay. The margins of smaller FIFOs with largest TLPs are
+listed in the following table.
 
-==============================================  ===============  ===============
-Traffic ahead of a largest TLP                  Loop of 21.0 ns  Loop of 23.0 ns
-==============================================  ===============  ===============
-Largest TLPs, 5 entries in 9 link cycles        12 freed, 17     13 freed, 18
-TLPs of three halves, 2 entries in 3 cycles     14 freed, 19     15 freed, 20
-==============================================  ===============  ===============
+=========  ======================================  ===============  ===============
+Entries    Releases the next TLP waits for         Loop of 20.0 ns  Loop of 22.0 ns
+=========  ======================================  ===============  ===============
+14         1 of the first TLP, of two ahead        2 cycles short   4 cycles short
+15         5 of the first TLP, of three ahead      3 to spare       1 to spare
+16         4 of the first TLP, of three ahead      4 to spare       2 to spare
+17         3 of the first TLP, of three ahead      5 to spare       3 to spare
+=========  ======================================  ===============  ===============
 
-Twenty entries are taken. They keep a half on the link in every link cycle
-for any TLP sizes with both pointer crossings at their maximum delay, and
-leave two entries to spare with largest TLPs alone. sched never counts more
-entries than the FIFO holds, so a write never finds it full, which an
-assertion in the RTL checks at every write.
+Seventeen entries are taken. They keep a half on the link in every link
+cycle for largest TLPs, with 3 link cycles to spare at the maximum crossing
+delays. Ahead of a largest TLP, TLPs of three halves are the densest stream
+in entries, since the link frees two entries in three link cycles: 13 or 14
+in a loop of 20.0 ns and 15 in one of 22.0 ns, against the 12 that 17
+entries leave beside the largest TLP. Such a stream can therefore leave the
+link idle for a few link cycles before the largest TLP that follows it. sched
+never counts more entries than the FIFO holds, so a write never finds it
+full, which an assertion in the RTL checks at every write.
 
-Since 20 is not a power of two, each pointer is a lap bit over the entry
-number, 40 states in all. Entry e of the first lap has code e of the 6-bit
-reflected Gray code, and entry e of the second lap has code 44 + e, so every
+Since 17 is not a power of two, each pointer is a lap bit over the entry
+number, 34 states in all. Entry e of the first lap has code e of the 6-bit
+reflected Gray code, and entry e of the second lap has code 47 + e, so every
 step, the step between the laps and the wrap each change one bit, and a
 cleared pointer is code 0. The reader registers a flag for each count of
 ready entries from 1 to 7, so that the start check of its read loop only
 picks the flag of the head's entry count.
 
-The entries of 264 bits, two halves and 8 flag bits, come to 21,120
+The entries of 264 bits, two halves and 8 flag bits, come to 17,952
 flip-flops in the TX FIFOs of the four links and 8,288 in their RX FIFOs,
 the largest share of the tile's flip-flops.
 

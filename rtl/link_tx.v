@@ -2,7 +2,7 @@
 // link_tx.v     Link transmit port, egress formatter and entry FIFO
 // ----------------------------------------------------------------------------
 module link_tx #(
-    parameter TX_ENTRIES = 20
+    parameter TX_ENTRIES = 17
 ) (
     input              clk,
     input              rst_n,
@@ -18,7 +18,7 @@ module link_tx #(
     input      [255:0] xo_data,
 
     // FIFO space to the scheduler, core_clk
-    output reg [1:0]   txf_freed,
+    output     [1:0]   txf_freed,
 
     // Advertised limits from slot_alloc, core_clk
     input      [23:0]  adv_hdr_limit,
@@ -374,7 +374,7 @@ module link_tx #(
     endgenerate
 
     // ------------------------------------------------------------------------
-    // Entries freed
+    // Entries released
     // ------------------------------------------------------------------------
 
     // The pointer copy is held at zero while the flush request is up, since
@@ -397,13 +397,9 @@ module link_tx #(
         rd_view_last <= rd_view_bin;
     end
 
-    always @(posedge clk) begin
-        if (!rst_n) begin
-            txf_freed <= 2'd0;
-        end else begin
-            txf_freed <= tx_write_run ? freed[1:0] : 2'd0;
-        end
-    end
+    // The count goes to the scheduler without a register, so a release is
+    // in the space count one edge after it leaves the synchronizer.
+    assign txf_freed = tx_write_run ? freed[1:0] : 2'd0;
 
     // ------------------------------------------------------------------------
     // Advertised limits
@@ -698,10 +694,8 @@ module link_tx #(
         port_data <= stage_data & stage_mask;
     end
 
-    // Read pointer, published in Gray code
-    wire [5:0] rd_bin_inc   = ptr_next(rd_bin);
-    wire [5:0] rd_gray_inc  = ptr_to_gray(rd_bin_inc);
-    wire [5:0] rd_gray_next = rd_clear ? 6'd0 : (rd_advance ? rd_gray_inc : rd_gray);
+    // Read pointer
+    wire [5:0] rd_bin_inc = ptr_next(rd_bin);
 
     always @(posedge link_clk) begin
         if (rd_clear) begin
@@ -710,6 +704,32 @@ module link_tx #(
         end else if (rd_advance) begin
             rd_bin <= rd_bin_inc;
             rd_hot <= {rd_hot[TX_ENTRIES-2:0], rd_hot[TX_ENTRIES-1]};
+        end
+    end
+
+    // Release pointer, published in Gray code as rd_gray. The entries of a
+    // TLP are released one a link cycle from its start, ahead of their reads.
+    // Each is read at most four link cycles after its release, and the writer
+    // reaches it again at least 10 ns after it, through the synchronizer, the
+    // space count, the grant and the egress pipeline. A TLP that is cut
+    // leaves released entries unread, but the flush request stops the writer
+    // before it reaches them.
+    reg  [5:0] release_bin;
+    reg  [2:0] release_left;
+    wire       release_step = can_start || (release_left != 3'd0);
+    wire [5:0] release_inc  = ptr_next(release_bin);
+    wire [5:0] rd_gray_next = rd_clear ? 6'd0 : (release_step ? ptr_to_gray(release_inc) : rd_gray);
+
+    always @(posedge link_clk) begin
+        if (rd_clear) begin
+            release_bin  <= 6'd0;
+            release_left <= 3'd0;
+        end else if (can_start) begin
+            release_bin  <= release_inc;
+            release_left <= head_count - 3'd1;
+        end else if (release_step) begin
+            release_bin  <= release_inc;
+            release_left <= release_left - 3'd1;
         end
     end
 
@@ -879,15 +899,15 @@ module link_tx #(
     always @(posedge link_clk) begin
         if (link_rst_n && !rd_clear) begin
             assert (((rd_gray ^ rd_gray_next) & ((rd_gray ^ rd_gray_next) - 6'd1)) == 6'd0)
-                else $error("link_tx: read pointer moved more than one Gray bit");
+                else $error("link_tx: release pointer moved more than one Gray bit");
         end else if (rd_clear && (rd_gray != 6'd0)) begin
             assert (wr_req || !rst_n)
-                else $error("link_tx: read pointer cleared while the writer runs");
+                else $error("link_tx: release pointer cleared while the writer runs");
         end
     end
 
-    // The scheduler counts FIFO space from txf_freed, which trails this copy
-    // of the read pointer, so a write never finds the FIFO full.
+    // The scheduler counts FIFO space from txf_freed, which follows this copy
+    // of the release pointer, so a write never finds the FIFO full.
     always @(posedge clk) begin
         if (entry_write) begin
             assert (ptr_span(wr_bin, rd_view_bin) < LAP_LENGTH)
@@ -907,6 +927,15 @@ module link_tx #(
         if ((rd_state == R_RUN) && !stop_request && !send_active && ready_at_least[0]) begin
             assert (head_sop)
                 else $error("link_tx: FIFO head is not the start of a TLP");
+        end
+    end
+
+    // A TLP starts only once every entry before it is read and released, so
+    // the release pointer never runs further ahead than the TLP being sent.
+    always @(posedge link_clk) begin
+        if (can_start) begin
+            assert ((release_left == 3'd0) && (release_bin == rd_bin))
+                else $error("link_tx: release pointer apart from the read pointer at a start");
         end
     end
 

@@ -104,7 +104,7 @@ module tl_tile (
 );
 
     localparam W          = 8;
-    localparam TX_ENTRIES = 20;
+    localparam TX_ENTRIES = 17;
 
     // ========================================================================
     // Clocks and resets

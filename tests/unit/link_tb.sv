@@ -16,7 +16,7 @@ module link_tb;
     localparam int BEAT_RING  = 64;
     localparam int P_HCAP     = 12;
     localparam int P_DCAP     = 48;
-    localparam int TX_ENTRIES = 20;
+    localparam int TX_ENTRIES = 17;
 
     string test_name;
     int    seed;
