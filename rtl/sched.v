@@ -652,14 +652,16 @@ module sched #(
     //
     // The last edge's grant is applied here from registers, to keep it off
     // the end of the S2 path. At a grant to the claimed input of the turn
-    // the pointer moves to the first input after it that waited, and any
-    // other grant leaves the pointer. The output chosen on the last edge
-    // becomes the most recent.
+    // the pointer moves to the first input after it that waited. Otherwise
+    // the pointer follows the turn, so an input that stops waiting without
+    // a grant passes the turn on. The output chosen on the last edge becomes
+    // the most recent.
     wire [4:0]  to_claimed;
     wire [24:0] ptr_now;                    // per output, after the last edge
     wire [24:0] turn;                       // per output, first waiting input from the pointer
     wire [24:0] claimed;                    // per output, first requester from the pointer
     wire [24:0] first_after;                // per output, first waiting input after the claimed one
+    wire [24:0] ptr_kept;                   // per output, pointer for the next edge
     wire [9:0]  order;                      // choice order after the last edge
     wire [24:0] less_recent;                // 5*o+x: output x chosen less recently than o
     wire [4:0]  claim;
@@ -683,6 +685,7 @@ module sched #(
 
             assign claim[o]              = |column;
             assign turn[5*o +: 5]        = first_from(wait_column, ptr_now[5*o +: 5]);
+            assign ptr_kept[5*o +: 5]    = |wait_column ? turn[5*o +: 5] : ptr_now[5*o +: 5];
             assign claimed[5*o +: 5]     = first_from(column, ptr_now[5*o +: 5]);
             assign first_after[5*o +: 5] = first_from(wait_column, {claimed[5*o +: 4], claimed[5*o+4]});
             assign out_chosen[o]         = claim[o] & ~|(claim & less_recent[5*o +: 5]);
@@ -730,7 +733,7 @@ module sched #(
             chosen_last  <= 5'd0;
             choice_order <= 10'h3ff;
         end else begin
-            input_ptr    <= ptr_now;
+            input_ptr    <= ptr_kept;
             ptr_after    <= first_after;
             claimed_last <= claimed;
             turn_last    <= turn;

@@ -7,12 +7,12 @@ set -e
 out=$1
 mkdir -p "$out"
 
-# Window depths 8 (as built) and 16, with TX FIFOs of 20 entries (as built)
+# Window depths 8 (as built) and 16, with TX FIFOs of 17 entries (as built)
 # and 16, twenty seeds each
 pass=0
 fail=0
 for depth in 8 16; do
-    for entries in 20 16; do
+    for entries in 17 16; do
         build="$out/w$depth.tx$entries"
         verilator --binary --timing -j 4 --x-initial unique -Wno-fatal -Wno-lint -Wno-style \
             -GW=$depth -GTX_ENTRIES=$entries --top-module sched_tb -Mdir "$build" \
