@@ -114,16 +114,16 @@ $(GATE_CELLS): tools/liberty.tcl tools/tools.mk
 sim:
 	$(SIM_CMD)
 
-# Runs of the testbench kept out of the sign-off bench list while their miss
-# is open (signoff/pending); each passes only on its BENCH PASS line
-OPEN_TESTS ?= down_answer
-bench-open:
+# Runs of the testbench beyond the sign-off bench list's time budget; each
+# passes only on its BENCH PASS line
+EXTRA_TESTS ?= busy_input
+bench-extra:
 	mkdir -p $(SIM_DIR)
 	status=0; \
-	for test in $(OPEN_TESTS); do \
+	for test in $(EXTRA_TESTS); do \
 	    $(POPPY) sim --top $(SIM_TOP) --seed $(SIM_SEED) --threads 1 $(KIT_CELLS) $(SIM_BENCH) \
-	        $(SIM_MODELS) $(RTL_FILES) +test=$$test +seed=$(SIM_SEED) > $(SIM_DIR)/open_$$test.log 2>&1; \
-	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/open_$$test.log | tail -1); \
+	        $(SIM_MODELS) $(RTL_FILES) +test=$$test +seed=$(SIM_SEED) > $(SIM_DIR)/extra_$$test.log 2>&1; \
+	    verdict=$$(grep -E '^BENCH (PASS|FAIL)' $(SIM_DIR)/extra_$$test.log | tail -1); \
 	    echo "$$test: $${verdict:-no verdict line}"; \
 	    case "$$verdict" in "BENCH PASS") ;; *) status=1 ;; esac; \
 	done; \
@@ -167,4 +167,4 @@ equiv-synth: $(SYNTH_NETLIST)
 equiv-place: $(SYNTH_NETLIST) $(PLACED_NETLIST)
 	$(EQUIV_CMD) $(EQUIV_DIR)/place $(PLACED_NETLIST) $(SYNTH_DIR)/stages $(THREADS)
 
-.PHONY: tools-check reset-check synth pnr sim bench-open sim-synth equiv-synth equiv-place
+.PHONY: tools-check reset-check synth pnr sim bench-extra sim-synth equiv-synth equiv-place
