@@ -839,10 +839,7 @@ cycle except the cycle after a single-half TLP, which the sop spacing rule
 leaves empty. The exception is the core cycle that the input loses when the
 first beat of a TLP lies in the data macro of the last beat of the TLP before
 it. With TLPs of 2 beats and 3 halves stored so, the link is then idle in up
-to 3 of every 15 link cycles. A TLP of 9 halves that follows a run of TLPs of
-3 halves can also find the link idle for a few link cycles before it, since
-the transmit FIFO holds 17 entries (tl_tile Specification, section 6.2). No
-other latency is fixed.
+to 3 of every 15 link cycles. No other latency is fixed.
 
 11 Resets
 =========

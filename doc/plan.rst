@@ -411,11 +411,33 @@ entries, and 5 in the writer's synchronized view.
 
 The TX FIFO of each link holds 17 entries of two halves, and a TLP starts a
 new entry, so a largest TLP of 9 halves takes 5 entries. The link side starts
-a TLP only when all of its entries are in the FIFO. sched grants a TLP to the
-link only while it counts at least 5 free entries (section 5.3), and it counts
-an entry as taken from the grant of its TLP until link_tx reports it
-released. The entries in flight between the two sides therefore count
-against the FIFO as well as those that it holds.
+a TLP once its first two entries are in the FIFO, or its only entry. sched
+grants a TLP to the link only while it counts at least 5 free entries
+(section 5.3), and it counts an entry as taken from the grant of its TLP
+until link_tx reports it released. The entries in flight between the two
+sides therefore count against the FIFO as well as those that it holds.
+
+The writer takes the entries of a TLP on consecutive core edges, because the
+beats of a TLP leave the crossbar in consecutive cycles and the extra entry
+behind the last beat follows on the next edge. The reader takes one entry in
+two link cycles. Counted from the write of entry 1, entry k is written
+1.25(k - 1) ns later and taken into the read stage no earlier than 2k + 3.0
+ns later, since the write pointer needs 3.0 ns from its first sampling edge
+to the first half in the stage. Every entry is therefore read at least
+5.0 + 0.75(k - 1) ns after its write, against the 1.0 ns maximum delay of
+the data path, and the reader never passes the writer.
+
+Only a core reset or a flush stops the writer inside a TLP. A flush comes
+from the link side, which starts no TLP while it is requested, and a TLP
+that has started when R falls is discarded by the partner. A core reset
+stops the writer at once, and R falls at the third or fourth link edge after
+core_rst_n falls. Since two entries are written before a start, the first
+entry that the reset leaves unwritten reaches the read stage at least
+1.75 ns after R falls, so the partner discards the TLP that holds it. The
+reader frames the rest of a started TLP from the entry count and last DW of
+its first entry, so such a TLP still has the halves that its header gives.
+An assertion in the RTL checks that the reader takes only written entries
+while R is high.
 
 The link side releases the entries of a TLP as it starts the TLP, one entry
 in each link cycle, and its published Gray pointer is this release pointer,
@@ -429,53 +451,54 @@ that is cut leaves released entries unread. The flush request is registered
 at the edge of the cut, and with its crossing at 1.0 ns the writer stops
 taking entries at most 4.75 ns later, at least 1.25 ns before it can reach
 an unread entry. The release pointer equals the read pointer at every start,
-so the release runs ahead of the reads by at most the TLP being sent, which
-an assertion in the RTL checks.
+so the release runs ahead of the reads by at most the TLP being sent. Two
+assertions in the RTL check this and that no write lands on a released entry
+that is not yet read.
 
 The loop from the link cycle in which the link side releases an entry to the
-first half of a largest TLP that can use it is listed in the following table.
+first half of a TLP that can use it is listed in the following table.
 
 ===========================================================  ==============
 Step                                                         Time
 ===========================================================  ==============
 Release pointer to the first core edge that samples it       up to 1.25 ns
 Synchronizer, space count and flag, grant                    3.75 ns
-Grant to the write of the fifth entry (g+5 to g+9)           11.25 ns
+Grant to the write of the second entry (g+5 to g+6)          7.5 ns
 Write pointer to the first link edge that samples it         up to 1.0 ns
 Synchronizer, ready flags, first half into the read stage    3.0 ns
 ===========================================================  ==============
 
-The 15.0 ns from the core edge that samples the release to the write of the
-fifth entry are a whole number of link cycles, so the two waits for a
-sampling edge add up to 1.0 or 2.0 ns and the loop takes at most 20.0 ns. Each pointer crossing may take up to its
-maximum delay of 1.0 ns (section 8), which makes the loop at most 22.0 ns.
+The release and the first half are both on link edges, so the loop is a
+whole number of link cycles. The two waits for a sampling edge add up to
+0.75 or 1.75 ns, and the loop takes at most 16.0 ns. Each pointer crossing
+may take up to its maximum delay of 1.0 ns (section 8), which makes the loop
+at most 18.0 ns.
 
 With largest TLPs, three TLPs of 15 entries are counted while the first of
 them is on the pins, and the fourth needs 3 of the first one's releases.
 Counted in link edges from the start of the first TLP, the third release is
-at edge 3 and the loop ends by edge 25, against edge 28 for the first half
-of the fourth TLP. This leaves 3 link cycles to spare with both crossings at
+at edge 3 and the loop ends by edge 21, against edge 28 for the first half
+of the fourth TLP. This leaves 7 link cycles to spare with both crossings at
 their maximum delay. The margins of smaller FIFOs with largest TLPs are
 listed in the following table.
 
 =========  ======================================  ===============  ===============
-Entries    Releases the next TLP waits for         Loop of 20.0 ns  Loop of 22.0 ns
+Entries    Releases the next TLP waits for         Loop of 16.0 ns  Loop of 18.0 ns
 =========  ======================================  ===============  ===============
-14         1 of the first TLP, of two ahead        2 cycles short   4 cycles short
-15         5 of the first TLP, of three ahead      3 to spare       1 to spare
-16         4 of the first TLP, of three ahead      4 to spare       2 to spare
-17         3 of the first TLP, of three ahead      5 to spare       3 to spare
+14         1 of the first TLP, of two ahead        2 to spare       0 to spare
+15         5 of the first TLP, of three ahead      7 to spare       5 to spare
+16         4 of the first TLP, of three ahead      8 to spare       6 to spare
+17         3 of the first TLP, of three ahead      9 to spare       7 to spare
 =========  ======================================  ===============  ===============
 
-Seventeen entries are taken. They keep a half on the link in every link
-cycle for largest TLPs, with 3 link cycles to spare at the maximum crossing
-delays. Ahead of a largest TLP, TLPs of three halves are the densest stream
-in entries, since the link frees two entries in three link cycles: 13 or 14
-in a loop of 20.0 ns and 15 in one of 22.0 ns, against the 12 that 17
-entries leave beside the largest TLP. Such a stream can therefore leave the
-link idle for a few link cycles before the largest TLP that follows it. sched
-never counts more entries than the FIFO holds, so a write never finds it
-full, which an assertion in the RTL checks at every write.
+Ahead of a largest TLP, TLPs of three halves are the densest stream in
+entries, since the link frees two entries in three link cycles. A loop of
+16.0 ns frees at most 11 of them and one of 18.0 ns at most 12, which the 12
+entries that 17 leave beside the largest TLP cover. Seventeen entries are
+taken. They keep a half on the link in every link cycle for TLPs of every
+size, with both crossings at their maximum delay. sched never counts more
+entries than the FIFO holds, so a write never finds it full, which an
+assertion in the RTL checks at every write.
 
 Since 17 is not a power of two, each pointer is a lap bit over the entry
 number, 34 states in all. Entry e of the first lap has code e of the 6-bit

@@ -589,15 +589,26 @@ module link_tx #(
     wire         head_eop    = head_flag[6];
     wire [2:0]   head_count  = head_flag[5:3];
     wire [2:0]   head_end    = head_flag[2:0];
-    wire         head_two    = !head_eop || head_end[2];
 
-    reg  send_half;
-    reg  sop_gap;
+    reg          send_half;
+    reg          sop_gap;
+    reg  [2:0]   send_left;
+    reg  [2:0]   send_end;
 
-    // A TLP starts only when all of its entries are in the FIFO, and at most
-    // one TLP starts in two link cycles.
-    wire can_start  = (rd_state == R_RUN) && !stop_request && !send_active && !sop_gap &&
-                      ready_at_least[0] && head_sop && ready_at_least[head_count];
+    // The rest of a TLP is framed from its first entry. A core reset can
+    // stop the writer inside a started TLP, and the entries it leaves
+    // unwritten then hold older flags.
+    wire         tlp_last    = send_active ? (send_left == 3'd1) : head_eop;
+    wire [2:0]   tlp_end     = send_active ? send_end : head_end;
+    wire         head_two    = !tlp_last || tlp_end[2];
+
+    // A TLP starts once its first two entries are in the FIFO, and at most
+    // one TLP starts in two link cycles. The writer takes the entries of a
+    // TLP on consecutive core edges and the reader takes one in two link
+    // cycles, so every later entry is written before its read.
+    wire         start_seen  = (head_count == 3'd1) || ready_at_least[2];
+    wire         can_start   = (rd_state == R_RUN) && !stop_request && !send_active && !sop_gap &&
+                               ready_at_least[0] && head_sop && start_seen;
 
     // Read stage between the FIFO select and the port register
     reg          stage_valid;
@@ -622,7 +633,7 @@ module link_tx #(
     wire port_valid_next = port_take && port_ready;
     wire send_cut   = send_active && (!partner_ready || start_drop);
     wire send_go    = (send_active && !send_cut) || can_start;
-    wire last_half  = head_eop && (send_half || !head_two);
+    wire last_half  = tlp_last && (send_half || !head_two);
     wire entry_done = send_half || !head_two;
     wire rd_advance = send_go && entry_done;
 
@@ -655,6 +666,16 @@ module link_tx #(
         end
     end
 
+    // Entries of the TLP from the head on, and its last DW
+    always @(posedge link_clk) begin
+        if (can_start) begin
+            send_left <= head_count;
+            send_end  <= head_end;
+        end else if (rd_advance) begin
+            send_left <= send_left - 3'd1;
+        end
+    end
+
     // Half select into the stage, zero padding past the last DW on the way out
     wire [127:0] half_word = send_half ? head_hi : head_lo;
     wire [3:0]   half_keep;
@@ -665,7 +686,7 @@ module link_tx #(
     genvar dw;
     generate
         for (dw = 0; dw < 4; dw = dw + 1) begin : g_mask
-            assign half_keep[dw] = !head_eop || ({send_half, dw[1:0]} <= head_end);
+            assign half_keep[dw] = !tlp_last || ({send_half, dw[1:0]} <= tlp_end);
 
             assign stage_mask[32*dw +: 32] = {32{stage_keep[dw]}};
         end
@@ -927,6 +948,25 @@ module link_tx #(
         if ((rd_state == R_RUN) && !stop_request && !send_active && ready_at_least[0]) begin
             assert (head_sop)
                 else $error("link_tx: FIFO head is not the start of a TLP");
+        end
+    end
+
+    // The writer never lands on an entry that the reader has yet to take,
+    // released or not.
+    always @(posedge clk) begin
+        if (entry_write) begin
+            assert (ptr_span(wr_bin, rd_bin) < LAP_LENGTH)
+                else $error("link_tx: write on a released entry that is not read");
+        end
+    end
+
+    // The reader takes only written entries while R is high. After R falls
+    // the partner discards the TLP on the pins, whose later entries a core
+    // reset or a flush may have left unwritten.
+    always @(posedge link_clk) begin
+        if (link_rst_n && send_go && rx_ready) begin
+            assert ((ptr_span(wr_bin, rd_bin) != 6'd0) && (ptr_span(wr_bin, rd_bin) <= LAP_LENGTH))
+                else $error("link_tx: read of an entry that is not written");
         end
     end
 
