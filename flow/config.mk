@@ -117,9 +117,13 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
                                 -buf_list {BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL \
                                            BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 
-# Clock gates of more than TL_GATE_FANOUT registers are copied near them
-# (pre_cts.tcl).
+# Clock gates of more than TL_GATE_FANOUT registers are copied near them,
+# and every gate takes TL_GATE_CELL (pre_cts.tcl). ICGx5 loads the tree as
+# ICGx3 does (2.2 fF at CLK) and drives 23 fF with a 53 ps edge at SS,
+# against 81 ps for ICGx3, so most copies clock their registers without a
+# buffer level below the gate.
 export TL_GATE_FANOUT         = 32
+export TL_GATE_CELL           = ICGx5_ASAP7_75t_SL
 
 # Margins in ps. The setup margin of 12 ps covers the 3 ps by which
 # sign-off's timing read below the flow's extraction in run 17, and keeps the

@@ -41,10 +41,13 @@ foreach tree {core link} {
 # three levels, and every other branch was padded to match it. A gate of more
 # than gate_fanout registers is therefore copied, one copy for each group of
 # nearby registers, on the same clock, enable and test enable. Each gate
-# moves to the centre of its registers and takes a stronger SLVT cell. The
-# tree step legalizes them.
+# moves to the centre of its registers and takes the SLVT gate cell of the
+# settings, whose output is stronger. The tree step legalizes them.
 set gate_fanout $::env(TL_GATE_FANOUT)
-set strong_gate [[ord::get_db] findMaster ICGx3_ASAP7_75t_SL]
+set strong_gate [[ord::get_db] findMaster $::env(TL_GATE_CELL)]
+if {$strong_gate eq "NULL"} {
+  utl::error FLW 931 "Clock gate cell $::env(TL_GATE_CELL) is missing"
+}
 
 proc center_of {inst} {
   set box [$inst getBBox]
