@@ -2,27 +2,29 @@
 // fair_turns.sv    Proof of the bound on each output's turns
 // -----------------------------------------------------------------------------
 
-// An input that requests an output at each grant of that output is granted
-// it before 25 grants to other inputs. This holds for every pattern of
-// requests, so the order windows, the credits and the links stay free.
-// Bit 5*i+o of request and grant is input i and output o, bit 5*o+i of
-// pointer is set when input i has the turn of output o, and bit 5*o+x of
-// earlier is set when output x was chosen less recently than output o.
+// An input that waits for an output in every cycle is granted it before 15
+// grants of that output to other inputs. This holds for every pattern of
+// waits and requests, so the order windows, the credits and the links stay
+// free.
+// Bit 5*i+o of waits and grant is input i and output o, and bit 5*o+i of
+// pointer, turn, held and held_next is input i for output o.
 module fair_turns_props (
   input logic        clk,
   input logic        rst_n,
-  input logic [24:0] request,
+  input logic [24:0] waits,
   input logic [24:0] grant,
   input logic [24:0] pointer,
-  input logic [24:0] earlier,
+  input logic [24:0] turn,
+  input logic [24:0] held,
+  input logic [24:0] held_next,
   input logic [9:0]  order,
   input logic [4:0]  chosen,
   input logic [4:0]  chosen_granted
 );
 
-  logic       seen_reset = 1'b0;
-  logic       live;
-  logic [5:0] wait_count [25];
+  logic        seen_reset = 1'b0;
+  logic        live;
+  logic [4:0]  wait_count [25];
 
   always @(posedge clk)
     if (!rst_n)
@@ -30,59 +32,95 @@ module fair_turns_props (
 
   assign live = seen_reset && rst_n;
 
+  // Steps from one one-hot input to another
+  function automatic logic [2:0] steps (input logic [4:0] from, input logic [4:0] to);
+    steps = 3'd0;
+    for (int a = 0; a < 5; a++)
+      for (int b = 0; b < 5; b++)
+        if (from[a] && to[b])
+          steps = 3'((b - a + 5) % 5);
+  endfunction
+
   genvar i, o;
   generate
     for (o = 0; o < 5; o++) begin : g_output
       logic       granted;
-      logic [2:0] more_recent;
+      logic [4:0] column;
+      logic [4:0] hold;
+      logic [4:0] hold_next;
 
-      assign granted = grant[o] | grant[5+o] | grant[10+o] | grant[15+o] | grant[20+o];
+      assign granted   = grant[o] | grant[5+o] | grant[10+o] | grant[15+o] | grant[20+o];
+      assign column    = {grant[20+o], grant[15+o], grant[10+o], grant[5+o], grant[o]};
+      assign hold      = held[5*o +: 5];
+      assign hold_next = held_next[5*o +: 5];
 
-      // Outputs chosen more recently than this one
-      assign more_recent = 3'(!earlier[5*o+0] && o != 0) + 3'(!earlier[5*o+1] && o != 1)
-                         + 3'(!earlier[5*o+2] && o != 2) + 3'(!earlier[5*o+3] && o != 3)
-                         + 3'(!earlier[5*o+4] && o != 4);
-
-      // One turn per output
+      // One turn and at most one hold per output, a hold is for the input
+      // of the turn, and a held output is granted to its own input alone
       always @(*) begin
-        if (live)
-          one_turn: assert (pointer[5*o +: 5] != 5'd0
-                            && (pointer[5*o +: 5] & (pointer[5*o +: 5] - 5'd1)) == 5'd0);
+        if (live) begin
+          one_turn:     assert (pointer[5*o +: 5] != 5'd0
+                                && (pointer[5*o +: 5] & (pointer[5*o +: 5] - 5'd1)) == 5'd0);
+          one_hold:     assert ((hold & (hold - 5'd1)) == 5'd0);
+          hold_turn:    assert (hold_next == 5'd0 || hold_next == turn[5*o +: 5]);
+          held_granted: assert (hold == 5'd0 || (column & ~hold) == 5'd0);
+        end
       end
 
       for (i = 0; i < 5; i++) begin : g_input
         logic [2:0] distance;
+        logic [2:0] passes;
+        logic [4:0] left;
+
+        // Grants of the output to other inputs while this input waits
+        always @(posedge clk) begin
+          if (!rst_n || !waits[5*i+o] || grant[5*i+o])
+            wait_count[5*i+o] <= 5'd0;
+          else if (granted)
+            wait_count[5*i+o] <= wait_count[5*i+o] + 5'd1;
+        end
 
         // Steps from the turn to this input
+        assign distance = steps(turn[5*o +: 5], 5'(1 << i));
+
+        // Passes left in the turn, none while the turn input is held and
+        // one while its hold forms
         always @(*) begin
-          distance = 3'd0;
-          for (int k = 0; k < 5; k++)
-            if (pointer[5*o + k])
-              distance = 3'((i - k + 5) % 5);
+          if (hold == turn[5*o +: 5] && hold_next == turn[5*o +: 5])
+            passes = 3'd0;
+          else if (hold_next == turn[5*o +: 5])
+            passes = 3'd1;
+          else
+            passes = 3'd2;
         end
 
-        // Grants of the output to other inputs while this input requests it
-        always @(posedge clk) begin
-          if (!rst_n)
-            wait_count[5*i+o] <= 6'd0;
-          else if (granted && (grant[5*i+o] || !request[5*i+o]))
-            wait_count[5*i+o] <= 6'd0;
-          else if (granted)
-            wait_count[5*i+o] <= wait_count[5*i+o] + 6'd1;
-        end
+        // Grants to other inputs still open, at most 14. Every input from
+        // the turn to the one before this input costs two passes and its own
+        // grant, and the turn of this input costs two passes more.
+        assign left = 5'd3 * 5'(distance) + 5'(passes);
 
-        // The bound, and the lemma that proves it by induction. The count is
-        // at most five for each step that the turn has come towards this
-        // input, plus one for each output chosen more recently.
+        // The bound, and the lemma that proves it by induction. The count
+        // and the grants still open add up to at most 14.
         always @(*) begin
           if (live) begin
-            bound:      assert (wait_count[5*i+o] <= 6'd24);
-            turn_count: assert (wait_count[5*i+o] <= 6'd5 * (6'd4 - 6'(distance)) + 6'(more_recent));
+            bound: assert (wait_count[5*i+o] <= 5'd14);
+            if (waits[5*i+o])
+              turn_count: assert (6'(wait_count[5*i+o]) + 6'(left) <= 6'd14);
           end
         end
       end
     end
   endgenerate
+
+  // Worst case reached
+  logic worst;
+
+  always @(*) begin
+    worst = 1'b0;
+    for (int k = 0; k < 25; k++)
+      worst = worst | (wait_count[k] == 5'd14);
+    if (live)
+      worst_case: cover (worst);
+  end
 
   // Chosen claim granted
   always @(*) begin
@@ -111,10 +149,12 @@ endmodule
 bind sched fair_turns_props u_props (
   .clk            (clk),
   .rst_n          (rst_n),
-  .request        (request),
+  .waits          (waits),
   .grant          (grant),
   .pointer        (ptr_now),
-  .earlier        (less_recent),
+  .turn           (turn),
+  .held           (held),
+  .held_next      (held_next),
   .order          (order),
   .chosen         (out_chosen),
   .chosen_granted (claim_won)

@@ -12,7 +12,9 @@ failed=0
 cd tests/formal
 
 # Proof name, script, task (- for none) and the result that passes. The
-# mutant of the turns proof must fail, which shows that the bound is checked.
+# worst case of the turns proof must be reached, which shows that its bound
+# is the smallest, and its mutants must fail, which shows that the bound is
+# checked.
 while read -r name script task expected; do
     start=$SECONDS
     sby -f -d "$out/$name" $script.sby ${task#-} > "$out/$name.log" 2>&1
@@ -24,7 +26,10 @@ queue_tail          queue_tail    -              PASS
 hold_load           hold_load     -              PASS
 header_write        header_write  -              PASS
 fair_turns          fair_turns    prove          PASS
-fair_turns_mutant   fair_turns    pointer_moves  FAIL
+fair_turns_worst    fair_turns    worst_case     PASS
+fair_turns_hold     fair_turns    hold_off       FAIL
+fair_turns_kept     fair_turns    pointer_kept   FAIL
+fair_turns_pointer  fair_turns    pointer_moves  FAIL
 LIST
 
 exit $failed
