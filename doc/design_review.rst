@@ -93,9 +93,11 @@ The findings are listed in the following table.
        running link is cut.
      - high
      - A rising ready restarts flow control in both directions, and a core
-       reset drops every ready. link_tx starts a TLP only when it is whole in
-       the FIFO, only while its own ready is high (L1), and finishes it
-       before the FIFO is flushed. The fabric discards a partial TLP when
+       reset drops every ready. link_tx starts a TLP only while its own ready
+       is high (L1), once its first two entries are in the FIFO, and
+       finishes it with the halves its header gives before the FIFO is
+       flushed; a half left unwritten by the reset follows the fall of its
+       ready, so the partner discards that TLP. The fabric discards a partial TLP when
        ready falls, and uplink credits are counted only while up_rx_ready is
        high.
      - +test=reset_core in mid-traffic, link monitors checking whole TLPs and
@@ -431,18 +433,21 @@ Its findings are listed in the following table.
        meets, since the pointer of output 4 reaches the uplink only in a
        cycle in which it does not request.
      - high
-     - Open. The fix asked for gives each input its own answer turn among
-       the down links, held on link K while the input has a non-posted head
-       for K, so that the answered request requests its own port in every
-       cycle and the 24-grant bound covers it. It is not made in this round.
-     - +test=down_answer, a listed miss run on its own outside the bench
-       list (``make bench-open``). Link2 is down, links 0, 1 and 3 saturate
-       the uplink with 4-beat and then 2-beat writes, restarted in each
-       phase of core_clk modulo 4, and bursts of four MRds for link2 follow
-       from the uplink. Each UR completion is checked on up_tx within the
-       bound of the tl_tile Interface Specification, section 9, and link2's
-       pins are checked idle. It fails on the RTL of the head, and passes
-       with +no_writes.
+     - Mended. Each input keeps its own answer turn among the down links,
+       held on link K while the input has a non-posted head for K, so that
+       the answered request waits for its own port in every cycle, and an
+       output granted past the input of its turn is held for it, so that
+       the 15-grant bound of the tl_tile Interface Specification, section
+       9, covers the request.
+     - +test=link_down, in the bench list, after the other down-link
+       cases. Link2's partner holds its ready low with link_en[2] set,
+       links 0, 1 and 3 saturate the uplink with 4-beat and then 2-beat
+       writes, restarted in each phase of core_clk modulo 4, with the
+       fabric's usual credit and with 128 header and 1024 data credits in
+       each class, and bursts of four MRds for link2 follow from the
+       uplink. Each UR completion is checked on up_tx within the bound of
+       the tl_tile Interface Specification, section 9, and link2's pins are
+       checked idle. +test=down_answer runs the same sequence alone.
    * - B2
      - The four added TX FIFO entries of each link and the other changes of
        the round raise the starting utilization of the frozen core from
@@ -480,9 +485,10 @@ Its findings are listed in the following table.
      - low
      - Each output claims in every cycle with a request, for the first
        requester at or after its pointer, so a grant with one output granted
-       is never out of turn. The 24-grant bound still holds.
+       is never out of turn. The bound of the tl_tile Interface
+       Specification, section 9, now 15 grants, still holds.
      - +test=credits (turns under paced P credit with two to four inputs);
-       the fairness proof at W = 2.
+       the fairness proof at W = 8.
    * - B6
      - An input holds a CfgWr1 for link0 without its NP data credit and an
        MRd for link0 behind it. The Interface Specification called the

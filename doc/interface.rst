@@ -467,7 +467,9 @@ In the tile's transmit direction the following rules hold.
   The newest one of each class is used once it has crossed into the core
   clock domain. The partner repeats its limits (section 5.3), so the tile
   learns them after a restart.
-* A TLP that is on the pins when a core reset asserts is finished whole. A TLP
+* A TLP that is on the pins when a core reset asserts is finished with the
+  halves that its header gives. Halves sent after R falls may hold other
+  data, and the partner discards that TLP (section 5.3, rule 4). A TLP
   that is on the pins when P falls is cut, and is never finished. The half
   driven from the link_clk edge at which the tile samples P low already has
   linkK_tx_valid low, and so has every later half of that TLP. The partner
@@ -622,7 +624,7 @@ while the input holds a non-posted request for link K that the orders of
 section 9 allow, and after each answer for link K it passes to the next down
 link for which the input holds such a request, in the order link0, link1,
 link2, link3 and round again. The oldest of these requests for link K is
-ready for its own port in every core cycle of the turn, as section 9 counts
+waiting for its own port in every core cycle of the turn, as section 9 counts
 it, so the bound of section 9 covers it. Before the turn comes to link K, a
 request waits for at most three answers for each other down link of its
 input. Its UR completion needs a CPL header credit of its own port, as every
@@ -774,11 +776,15 @@ Each output is granted to one input at a time, and each input sends one TLP at
 a time. The beats of a TLP leave its output in consecutive cycles, so TLPs
 never interleave.
 
-TLPs of one class from one input to one output leave in order. An input is
-ready for an output in a core cycle when the orders above allow the oldest of
-its TLPs of some class for that output, the output holds that TLP's credits,
-the output has finished its earlier TLP and the input is sending no other
-TLP.
+TLPs of one class from one input to one output leave in order. An input
+waits for an output while the orders above allow the oldest of its TLPs of
+some class for that output and the output holds that TLP's credits, whatever
+else the input and the output are doing. An input is ready for an output in
+a core cycle in which it waits for it, the output has finished its earlier
+TLP and the input is sending no other TLP.
+A TLP takes part once it is in the ordering window of its input, so while
+the input buffer holds W or more older TLPs of that input, it first waits
+for those to be granted.
 
 A non-posted request held for a link that is down leaves through the
 input's own port as its UR completion (section 6.3). For this rule it counts
@@ -786,24 +792,26 @@ as a TLP for the own port whose credit is one CPL header credit of that
 port, in the cycles in which its link holds the answer turn of its input.
 The turn stays on that link until the request is answered.
 
-Each output holds the turn of one input. When the output is granted to the
-input of the turn, or to any input in a cycle in which the input of the turn
-is not ready, the turn passes to the next input that is ready in that cycle,
-in the order link0, link1, link2, link3, uplink and round again. When another
-input is granted while the input of the turn is ready, the turn stays.
+Each output holds the turn of one input, the first input that waits for it
+at or after the input of the last turn, in the order link0, link1, link2,
+link3, uplink and round again. When the output is granted to the input of
+the turn, the turn passes to the next input after it that waits. An input
+of the turn that stops waiting passes the turn on in the same way, and when
+it waits again its turn comes after those of the inputs that follow it.
+When the output is held for no input and is granted to another input while
+the input of the turn waits, the output is held for the input of the turn
+from the second core cycle after that grant. A held output is granted to no
+other input, and an input for which outputs are held is granted no other
+output, until the input is granted the output or no longer waits.
 
-An input that is ready for an output in every cycle in which that output is
-granted is granted it before the output has been granted 25 times to other
-inputs, whatever the timing of credits. This covers a request held for a
-link that is down from the cycle in which its link takes the answer turn of
-its input. When no other output is granted in
-those cycles, the ready inputs take exact turns, and an input waits for at
-most one TLP of each other ready input. Among the classes of one input for one
-output, the choice rotates.
-
-Note that the bound counts only the grants made while the input is ready. An
-input that is busy with TLPs to other outputs in every cycle in which an output
-finishes a TLP is not covered, and the tile does not hold the output for it.
+An input that waits for an output in every core cycle is granted it before
+the output has been granted 15 times to other inputs, whatever else the
+input is doing and whatever the timing of credits. This covers a request
+held for a link that is down from the cycle in which its link takes the
+answer turn of its input. When every waiting input is ready at each grant and no other output
+is granted in those cycles, the inputs take exact turns, and an input waits
+for at most one TLP of each other input. Among the classes of one input for
+one output, the choice rotates.
 
 10 Latency and Throughput
 =========================
@@ -854,8 +862,9 @@ and no completion is made for them. At the ports:
 * up_rx_ready, up_tx_valid and up_tx_cr_valid fall at the first core_clk edge
   after core_rst_n falls, which cuts a TLP on up_tx
 * every R falls as section 5.1 gives, every link session ends, and a TLP on
-  a link's transmit pins is finished whole. While R is still high a link may
-  start a TLP that is whole in its transmit FIFO, and finishes it
+  a link's transmit pins is finished with the halves that its header gives.
+  While R is still high a link may start a TLP whose first two entries are
+  in its transmit FIFO, and finishes it
 * a TLP arriving on a link or on the uplink is discarded
 * the link sides keep taking partner updates as section 5.1 gives
 * after the reset, every port grants its initial credits and raises its ready
@@ -984,8 +993,8 @@ address or resource, or states that the order is free.
    * - A core reset while a TLP crosses from a link into the core
      - The TLP is lost.
    * - A core reset while a TLP is on a link's transmit pins
-     - The TLP is finished whole. The partner discards it when R fell before
-       its last half.
+     - The TLP is finished with the halves that its header gives. The
+       partner discards it when R fell before its last half.
    * - A link reset while a TLP is on a link's receive or transmit pins
      - A partial TLP received is discarded. A TLP on the transmit pins is cut
        at the next edge together with R, and the partner discards it.

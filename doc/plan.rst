@@ -174,34 +174,61 @@ registers the grants. The crossbar holds each route from the TLP's first beat
 at the buffer outputs to its last.
 
 The arbiter is five copies of the wavefront, one for each diagonal that it
-serves first, and the grants are those of one copy. Each output keeps a
-pointer to the input whose turn it is, and claims in a cycle in which that
-input requests it. Of the claiming outputs, the one chosen least recently is
-chosen, and S2 takes the copy whose first diagonal holds its claim, so that
-claim is always granted and the matching is that of a whole wavefront. Without
-a claim S2 takes copy 0. At a grant of an output its pointer moves to the
-first input after the pointer that requested the output in that cycle, except
-when the input of the turn requested it and another input was granted, and
-the chosen output becomes the most recent. The pointers, the choice order of
-the outputs and the last claims are registers, which take the last edge's
-grant at the start of the next cycle, so nothing follows the grant. The choice
-reads the requests of the cycle beside the five copies, and the copy select
-follows it. An assertion in sched checks that the chosen claim is granted.
+serves first, and the grants are those of one copy. For each input and
+output, sched also forms whether the input waits, from the head's credit
+flags and order alone, without the busy terms, the FIFO space and the macro
+check. Each output keeps a pointer, and its turn is the first waiting input
+from the pointer. It claims for the first requesting input from the
+pointer, which is the input of the turn whenever that input requests. Of
+the claiming outputs, the one chosen least recently is chosen, and S2 takes
+the copy whose first diagonal holds its claim, so that claim is always
+granted and the matching is that of a whole wavefront. Without a claim S2
+takes copy 0. At a grant to the claimed input of the turn the pointer moves
+to the first waiting input after it. Otherwise the pointer takes the turn,
+so it moves only forward, and an input that stops waiting without a grant
+passes the turn on. The chosen output becomes the most recent. The
+pointers, the turns, the choice order of the outputs and the last claims are
+registers, which take the last edge's grant at the start of the next cycle,
+so nothing follows the grant. The choice reads the requests of the cycle beside the five copies,
+and the copy select follows it. An assertion in sched checks that the
+chosen claim is granted.
 
-An input that requests an output in every cycle in which that output is
-granted is granted it before the output is granted 25 times to other inputs.
-A grant that moves the pointer brings it at least one input closer to the
-waiting input, so at most four of them go to other inputs. A grant that leaves
-the pointer is a lost claim, for which another claiming output, chosen less
-recently, was chosen. That output stays more recent until the output of the
-lost claim is chosen again, so an output loses at most four claims between two
-of its choices. Each of its choices before the waiting input's turn is one of
-the four pointer moves, which leaves at most five runs of lost claims and
-4 + 5 x 4 = 24 grants to other inputs. The bound holds for every pattern of
-requests, and so for every timing of credits. When no other output is granted
-in the same cycles, the claim of the output is always chosen and its inputs
-take exact turns. A k-induction proof of sched at W = 2 shows the bound for
-every input and output.
+An output that is held for no input and is granted to another input while
+the input of its turn waits is held for that input. The hold register is
+set at the edge after the grant from the grant registers, and a mask
+register formed with it gates the requests from the second edge on: the
+held output takes requests from its input alone, and that input requests
+only outputs held for it. The hold ends at the grant to the input, or when
+the input no longer waits. A waiting input therefore loses its turn to at
+most two grants before the output is held for it, and an input that is not
+ready when its turn comes still takes the output once it finishes its
+current TLP. An assertion in sched checks that a held output is granted to
+its input alone.
+
+An input that waits for an output in every cycle is granted it before the
+output has been granted 15 times to other inputs. The pointer moves only to
+the turn or, at a grant to the input of the turn, to the first waiting input
+after it, so it never passes the waiting input. Each of the at most four
+inputs ahead of the waiting input takes at most one turn, because an input
+that stops waiting passes the turn on and waits behind the pointer when it
+waits again. In each such turn the output can go to other inputs twice before
+the hold acts, in the cycle of the pass and in the next one, and then goes to
+the input of the turn. One of the two can be a second grant to the input of
+the previous turn, whose hold still acts in the cycle after its grant. The
+waiting input's own turn allows two more passes, which gives at most
+4 x 3 + 2 = 14 grants to other inputs. The bound holds for every pattern of
+waits and requests, and so for every timing of credits and every load of the
+other outputs. When every waiting input is ready at each grant and no other
+output is granted in the same cycles, the claim of the output is always
+chosen and its inputs take exact turns.
+
+A k-induction proof of sched at W = 8 shows the bound for every input and
+output, with the lemma that the grants to other inputs so far, three for
+each step from the turn to the waiting input and the passes left in the turn
+(none while its input is held, one while the hold forms, two otherwise) add
+up to at most 14. A cover reaches 14, so the bound is the smallest. The
+proof fails with the holds removed, with a pointer that stays put when the
+turn moves on, and with a pointer that moves at every grant.
 
 An output is busy after a grant for the TLP's uplink beats on the uplink, and
 for its FIFO entries on a link, because link_tx writes one entry a cycle and
@@ -861,9 +888,11 @@ A core reset clears every input buffer, queue, window, counter and register.
 It drops up_rx_ready and the uplink valids at the first core edge, and every
 linkK_rx_ready at the third link edge after core_rst_n falls, or the fourth
 when the first synchronizer flop goes metastable. Until linkK_rx_ready falls
-the link side of link_tx may still start a TLP that is whole in its TX FIFO.
-It finishes the TLP on its pins, and the TX FIFO is then flushed, so a running
-link never sees a fragment. The link sides keep running, but ignore the TLP
+the link side of link_tx may still start a TLP whose first two entries are
+in its TX FIFO (section 6.2). It finishes the TLP on its pins with the halves
+that its header gives, and the TX FIFO is then flushed. A half that the core
+reset left unwritten reaches the pins at least 1.75 ns after
+linkK_rx_ready falls, so the partner discards that TLP. The link sides keep running, but ignore the TLP
 halves on the link input pins while linkK_rx_ready is low. After the reset
 every input grants its initial credits and raises its ready, and every link's
 transmit session restarts once its linkK_rx_ready is high.
@@ -1044,13 +1073,15 @@ and aims at a register clock slew of 70 ps at SS, since the 60 ps limit
 applies at TT, where the cells are about a quarter faster.
 
 Most registers sit behind clock gates. Before the tree is built, each gate
-moves to the centre of its registers and takes ICGx3, and a gate of more
+moves to the centre of its registers and takes ICGx5 SLVT, and a gate of more
 than 32 registers is copied, one copy on the same clock, enable and test
-enable for each group of nearby registers. A gate of a TX FIFO entry or a
-crossbar word clocks 265 to 384 registers spread over up to 250 um, and
-without copies the tree below it took three levels, to which every other
-branch was padded. The layout report gives the arrival from the pin and
-from the multiplexer output at SS, TT and FF.
+enable for each group of nearby registers. ICGx5 loads the tree as ICGx3
+does, 2.2 fF at its clock pin, and drives 23 fF with a 53 ps edge at SS, so
+most copies clock their registers without a buffer level below the gate. A
+gate of a TX FIFO entry or a crossbar word clocks 265 to 384 registers spread
+over up to 250 um, and without copies the tree below it took three levels, to
+which every other branch was padded. The layout report gives the arrival from
+the pin and from the multiplexer output at SS, TT and FF.
 
 The macros' timing views are typical only, so their 50 ps input hold applies
 at FF too, where the clock-to-output of a register beside the pin is only 45
