@@ -121,8 +121,12 @@ export CTS_ARGS               = -sink_clustering_enable -repair_clock_nets \
 # and every gate takes TL_GATE_CELL (pre_cts.tcl). ICGx5 loads the tree as
 # ICGx3 does (2.2 fF at CLK) and drives 23 fF with a 53 ps edge at SS,
 # against 81 ps for ICGx3, so most copies clock their registers without a
-# buffer level below the gate.
-export TL_GATE_FANOUT         = 32
+# buffer level below the gate. Copies of 32 registers left groups up to 51
+# um wide, which still took two buffer levels below the gate and made the
+# latest sinks; copies of 24 took the tree step's latest sink from 380.8 to
+# 352.7 ps on the same placement, and copies of 16 put the macro-pin hold
+# buffers over their budget.
+export TL_GATE_FANOUT         = 24
 export TL_GATE_CELL           = ICGx5_ASAP7_75t_SL
 
 # Margins in ps. The setup margin of 12 ps covers the 3 ps by which
