@@ -677,6 +677,10 @@ At the first placement at W = 8 the standard cells take 34,475 um2 at
 scan-flop size, so the limit is about 3,450 um2, and the difference of about
 1,150 um2 from the budget by cause is further reserve.
 
+In run 23 the domain crossings took 502.9 um2, 2.9 um2 over their budget,
+while all hold buffers took 3.57% of the standard-cell area. The miss is
+listed among the open items.
+
 The scan-chain budget holds only because the chains are put in order by
 clock leaf after the tree (section 11). Stitched by location before the
 tree, 46,281 of 69,256 neighbours on the chains hung on different branches,
@@ -722,11 +726,11 @@ Core                             300.240 x 421.200 um, 126,461 um2
 Utilization at floorplan         51.8%
 ===============================  ==================================
 
-Later RTL changes fill the frozen core further. The netlist of layout run 22,
-with the 20-entry TX FIFOs of section 6.2, has 171,561 standard cells and
-75,279 flip-flops, which take 37,714 um2 at the size of the scan twins. Its
-starting utilization is therefore 54.1%, 2.1 points above the target, and it
-is listed among the open items. The placement of run 22 reads 55.6%.
+Later RTL changes fill the frozen core further. The netlist of layout run 23,
+with the 17-entry TX FIFOs of section 6.2, has 167,748 standard cells and
+72,240 flip-flops. With the flip-flops at the size of their scan twins and
+the macros, its starting utilization is 53.1%, within the target of 52% and
+1.5 points, and the placement of run 23 reads 54.7%.
 
 7 Window Depth and Size
 =======================
@@ -1074,7 +1078,7 @@ applies at TT, where the cells are about a quarter faster.
 
 Most registers sit behind clock gates. Before the tree is built, each gate
 moves to the centre of its registers and takes ICGx5 SLVT, and a gate of more
-than 32 registers is copied, one copy on the same clock, enable and test
+than 24 registers is copied, one copy on the same clock, enable and test
 enable for each group of nearby registers. ICGx5 loads the tree as ICGx3
 does, 2.2 fF at its clock pin, and drives 23 fF with a 53 ps edge at SS, so
 most copies clock their registers without a buffer level below the gate. A
