@@ -727,7 +727,7 @@ Utilization at floorplan         51.8%
 ===============================  ==================================
 
 Later RTL changes fill the frozen core further. The netlist of layout run 23,
-with the 17-entry TX FIFOs of section 6.2, has 167,748 standard cells and
+with the 17-entry TX FIFOs of section 6.2, has 167,728 standard cells and
 72,240 flip-flops. With the flip-flops at the size of their scan twins and
 the macros, its starting utilization is 53.1%, within the target of 52% and
 1.5 points, and the placement of run 23 reads 54.7%.

@@ -65,6 +65,16 @@ T5    routed (trial)     8      158,208      -139.6 at       met        \-      
                                              extraction)                            both
 22    routed, sign-off   8      171,561      +10.2 (sign-    met        0           met,  not kept   42,072
       pass                                   off)                                   both
+L1    routed (trial)     8      not kept     +3.3 (layout    met        0           met,  not kept   42,827
+                                             report)                                both
+L2    routed (trial)     8      167,728      +10.5 (layout   met        0           met,  not kept   41,066
+                                             report)                                both
+L3    routed (trial)     8      167,728      +32.6 (layout   met        0           met,  not kept   41,312
+                                             report)                                both
+L4    routed (trial)     8      167,728      +26.5 (layout   met        0           met,  not kept   41,489
+                                             report)                                both
+23    routed, sign-off   8      167,728      +34.4 (sign-    met        0           met,  not kept   41,312
+      pass                                   off)                                   both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
 Detailed routing ended with no violation in runs 7 to 19. Run 18 is
@@ -79,13 +89,17 @@ final-files`` after the six RTL repairs, run 22 with the review's
 scheduler mend (runs/, six repairs). Run 22 is also release 1.3: ``make
 signoff`` at commit b1c2e12 from a clean clone, in one piece, rebuilt the
 same layout, and its whole sign-off run gave SIGNOFF PASS (runs/, release
-1.3). Run 16 is
+1.3). Trials L1 to L4 and run 23 are the layouts of the held-turn
+repairs (runs/, held turns); L3 and L4 start from L2's placement. Run 23 is
+also release 1.4: ``make signoff`` at commit 072f418 from a clean clone, in
+one piece, rebuilt it, and its whole sign-off run gave SIGNOFF PASS (runs/,
+release 1.4). Run 16 is
 ``make signoff`` from a clean checkout at commit 5515b95, with the same
 databases as run 15. Run 17 is ``make signoff`` from a clean checkout at
 commit 3c8157e, with the same databases again, and its whole sign-off run
 gave SIGNOFF PASS. Trials T1 to T7 took the RTL of run 10 and the flow
 changes of their record; T6 and T7 were stopped after the clock tree. In
-the sign-off runs of runs 10, 16, 17, 20 and 22, drc found no marker beyond
+the sign-off runs of runs 10, 16, 17, 20, 22 and 23, drc found no marker beyond
 the rules that stock blocks break, in 267 of the die's 1,333 windows.
 
 The records of the runs that decided something are listed below.
@@ -117,6 +131,11 @@ T10    Clock tree trials                    tree step priced for the wide rule: 
                                             of 20 entries, claims from the pointer;
                                             starting utilization 54.1%, open
 22     Release 1.3                          SIGNOFF PASS; 4 h 11 min and 23.4 GB for
+                                            the whole of make signoff
+L1-23  Held turns                           turn held for a waiting input, bound 15
+                                            proved; 17-entry TX FIFO with two-entry
+                                            start; ICGx5 gates copied for 24 registers
+23     Release 1.4                          SIGNOFF PASS; 4 h 22 min and 23.1 GB for
                                             the whole of make signoff
 =====  ===================================  ==========================================
 
