@@ -193,9 +193,13 @@ of link0's limit repeat count inverted (link_tx), by reasoning in runs/, six
 repairs. Mutant 28 is new to the draw: the CPL bit of the scheduler's
 per-output credit class stuck at 0 for completions from another input, so
 that the CPL flags registered at a grant's own edge do not count that grant.
-The testbench after release 1.4 catches it (commit 343f8d0): the credits run
-uses up the CPL header credits of the uplink and of link1 and returns one,
-and with the mutant applied two completions leave on it at seeds 1 to 4.
+The testbench after release 1.4 has a case for it (commit 343f8d0): the
+credits run uses up the CPL header credits of the uplink and of link1 and
+returns one, and with the mutant applied by hand to a copy of the RTL two
+completions leave on it at seeds 1 to 4. The sign-off command's mutation
+check judges mutant 28 on the config run alone, so in the continuous
+integration at commit 2bd2597 it still survives; the case would have to
+move into that run for the check to see it.
 Mutant 5 was proved equivalent by the sign-off command.
 
 7 What was not run
