@@ -311,6 +311,8 @@ module sched #(
     reg  [24:0]      turn_last;             // per output, input of the turn on the last edge
     reg  [24:0]      held;                  // per output o at 5*o: input the output is held for
     reg  [24:0]      allow;                 // 5*i+o: request passes the holds
+    reg  [24:0]      share;                 // 5*i+o: request passes while the held input is not ready
+    wire [4:0]       held_ready;            // per output, the held input is ready
     reg  [4:0]       chosen_last;           // output whose claim set the last diagonal
     reg  [9:0]       choice_order;          // outputs a < b: a chosen less recently than b
 
@@ -629,7 +631,7 @@ module sched #(
                 end
 
                 assign waits[5*i+o]           = |for_out;
-                assign request[5*i+o]         = |to_out & out_ready[o] & out_open[o] & in_open[i] & allow[5*i+o];
+                assign request[5*i+o]         = |to_out & out_ready[o] & out_open[o] & in_open[i] & (allow[5*i+o] | (share[5*i+o] & ~held_ready[o]));
                 assign chosen[4*(5*i+o) +: 4] = rotate_pick(class_request, class_ptr[4*i +: 4]);
 
                 for (e = 0; e < W; e = e + 1) begin : g_sel
@@ -746,15 +748,21 @@ module sched #(
     // Holds of the outputs
     // ------------------------------------------------------------------------
     // An output granted to another input while the input of its turn waits
-    // is held for that input from the second edge after the grant. A held
-    // output takes requests from that input alone, and the input requests
-    // only the outputs held for it. The hold ends at the grant to the input,
-    // or when the input no longer waits. The holds are formed beside S2 from
-    // the grant registers and act on the requests through one register.
+    // is held for that input from the second edge after the grant. The input
+    // then requests only the outputs held for it. A held output takes
+    // requests from that input alone while the input is ready, which is
+    // while it sends no earlier TLP and no read turn of the macros stops it.
+    // While the input still sends an earlier TLP, the held output takes the
+    // requests of the inputs that are held for no output. The hold ends at
+    // the grant to the input, or when the input no longer waits. The holds
+    // are formed beside S2 from the grant registers and act on the requests
+    // through two registers, and the readiness of a held input comes from
+    // the input's own registers.
     wire [24:0] held_next;                  // per output o at 5*o
     wire [4:0]  held_output;                // per output, held next cycle
     wire [4:0]  held_input;                 // per input, some output held for it
     wire [24:0] allow_next;                 // 5*i+o
+    wire [24:0] share_next;                 // 5*i+o
 
     generate
         for (o = 0; o < 5; o = o + 1) begin : g_hold
@@ -781,7 +789,12 @@ module sched #(
 
             for (o = 0; o < 5; o = o + 1) begin : g_allow
                 assign allow_next[5*i+o] = held_next[5*o+i] | (~held_output[o] & ~held_input[i]);
+                assign share_next[5*i+o] = ~held_next[5*o+i] & held_output[o] & ~held_input[i];
             end
+        end
+
+        for (o = 0; o < 5; o = o + 1) begin : g_held_ready
+            assign held_ready[o] = |(held[5*o +: 5] & in_open & ~tail_now);
         end
     endgenerate
 
@@ -789,9 +802,11 @@ module sched #(
         if (!rst_n) begin
             held  <= 25'd0;
             allow <= {25{1'b1}};
+            share <= 25'd0;
         end else begin
             held  <= held_next;
             allow <= allow_next;
+            share <= share_next;
         end
     end
 
@@ -1150,8 +1165,8 @@ module sched #(
                 else $error("sched: entry granted on two edges in a row");
             assert (~|(out_chosen & ~claim_won))
                 else $error("sched: chosen claim not granted");
-            assert (~|(grant_by_out & ~held & {{5{|held[20 +: 5]}}, {5{|held[15 +: 5]}}, {5{|held[10 +: 5]}}, {5{|held[5 +: 5]}}, {5{|held[0 +: 5]}}}))
-                else $error("sched: held output granted to another input");
+            assert (~|(grant_by_out & ~held & {{5{held_ready[4]}}, {5{held_ready[3]}}, {5{held_ready[2]}}, {5{held_ready[1]}}, {5{held_ready[0]}}}))
+                else $error("sched: held output granted to another input while its input is ready");
         end
     end
 
