@@ -116,7 +116,7 @@ sim:
 
 # Runs of the testbench beyond the sign-off bench list's time budget; each
 # passes only on its BENCH PASS line
-EXTRA_TESTS ?= busy_input
+EXTRA_TESTS ?= busy_input uplink_share
 bench-extra:
 	mkdir -p $(SIM_DIR)
 	status=0; \
