@@ -34,6 +34,37 @@ foreach tree {core link} {
   set_dont_touch [list u_clk_rst.u_${tree}_clk_mux.u_mux u_clk_rst.u_${tree}_clk_mux.u_inv]
 }
 
+# Scan clock trunk
+# scan_clk enters at the middle of the west edge and feeds both
+# multiplexers, which stand at the middles of the north and south edges.
+# The trunk is one strong buffer at the centre of the core and one buffer
+# halfway along each branch, so that both branches are alike and their
+# slews are short at every step. Left to timing repair, the trunk was
+# buffered only after global routing, and the hold repair after the tree
+# saw slews of over a nanosecond at the multiplexers.
+set trunk_pins [list [get_pins u_clk_rst.u_core_clk_mux.u_mux/B1] [get_pins u_clk_rst.u_link_clk_mux.u_mux/B1]]
+set trunk_dbu  [$block getDbUnitsPerMicron]
+set centre_x   [expr {double([$core xMin] + [$core xMax]) / 2 / $trunk_dbu}]
+set centre_y   [expr {double([$core yMin] + [$core yMax]) / 2 / $trunk_dbu}]
+foreach tree {core link} {
+  unset_dont_touch [get_cells u_clk_rst.u_${tree}_clk_mux.u_mux]
+}
+insert_buffer -buffer_cell BUFx12f_ASAP7_75t_R -net [get_nets -of_objects [lindex $trunk_pins 0]] \
+    -location [list $centre_x $centre_y] -buffer_name scan_trunk -net_name scan_trunk_out
+foreach tree {core link} pin $trunk_pins {
+  set mux [$block findInst u_clk_rst.u_${tree}_clk_mux.u_mux]
+  set x [expr {($centre_x + double([lindex [$mux getLocation] 0]) / $trunk_dbu) / 2}]
+  set y [expr {($centre_y + double([lindex [$mux getLocation] 1]) / $trunk_dbu) / 2}]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins $pin \
+      -location [list $x $y] -buffer_name scan_trunk_$tree -net_name scan_trunk_${tree}_out
+  set_dont_touch [get_cells u_clk_rst.u_${tree}_clk_mux.u_mux]
+}
+foreach inst [$block getInsts] {
+  if {[string match scan_trunk* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+  }
+}
+
 # Clock gates
 # The placer leaves many gates near their enable logic, up to 130 um from
 # their registers, and a gate of a FIFO entry or a crossbar word clocks 265
