@@ -5,7 +5,7 @@
 # Every view is built from the routed database of PNR_RESULTS into
 # $(BUILD)/handoff. HANDOFF_RUN names the layout in the documents made here.
 HANDOFF_DIR     = $(BUILD)/handoff
-HANDOFF_RUN    ?= run 23
+HANDOFF_RUN    ?= run 24
 HANDOFF_THREADS = 4
 HANDOFF_ODB     = $(PNR_RESULTS)/6_final.odb
 HANDOFF_LOGS    = $(abspath $(HANDOFF_DIR))/logs

@@ -6,17 +6,17 @@ tl_tile Hold Report
 ========
 
 This report covers the hold buffers that the layout flow inserted into the
-routed tile of run 19. The tile holds 16,911 of them in 9,516 chains, 1,385.8
-um2, which is 3.45% of its 40,196.9 um2 of standard cells (taps, fill and
-decap cells left out). The limit is 10%, 4,019.7 um2. The worst hold slack of
+routed tile of run 24. The tile holds 12,248 of them in 8,293 chains, 984.7
+um2, which is 2.42% of its 40,712.4 um2 of standard cells (taps, fill and
+decap cells left out). The limit is 10%, 4,071.2 um2. The worst hold slack of
 each mode and corner, with the sign-off constraints and the flow's extraction,
 is given in the following table.
 
 ======  ==========  ==========  ==========
 Mode    SS          TT          FF
 ======  ==========  ==========  ==========
-func    +27.2 ps    +16.9 ps    +9.3 ps
-shift   +27.2 ps    +16.9 ps    +9.3 ps
+func    +30.6 ps    +17.5 ps    +8.7 ps
+shift   +30.6 ps    +17.5 ps    +8.7 ps
 ======  ==========  ==========  ==========
 
 2 Method
@@ -54,11 +54,11 @@ budget of the tl_tile Specification, section 6.6.
 =======================  =======  ========  =========  ==========  ======
 Cause                    Chains   Buffers   Area um2   Budget um2  Budget
 =======================  =======  ========  =========  ==========  ======
-Scan chain               1,586    2,313     166.6      900         within
-Macro pin                2,987    3,461     284.2      300         within
-Domain crossing          2,066    4,670     418.2      500         within
-Register and port paths  2,877    6,467     516.7      600         within
-All                      9,516    16,911    1,385.8    4,020       within
+Scan chain               1,725    2,446     172.2      900         within
+Macro pin                2,541    2,796     225.2      300         within
+Domain crossing          1,858    2,144     182.0      500         within
+Register and port paths  2,169    4,862     405.3      600         within
+All                      8,293    12,248    984.7      4,071       within
 =======================  =======  ========  =========  ==========  ======
 
 4 Buffers needed by corner and mode
@@ -70,16 +70,16 @@ in the following table, as count and area in um2.
 =======================  =====  ===============  ===============  ===============
 Cause                    Mode   SS               TT               FF
 =======================  =====  ===============  ===============  ===============
-Scan chain               func   0 / 0.0          9 / 0.7          675 / 53.1
-                         shift  2 / 0.2          11 / 0.9         677 / 53.3
-Macro pin                func   135 / 11.3       2,129 / 188.8    2,925 / 249.6
-                         shift  135 / 11.3       2,129 / 188.8    2,925 / 249.6
+Scan chain               func   0 / 0.0          22 / 1.8         685 / 52.0
+                         shift  4 / 0.4          26 / 2.2         689 / 52.4
+Macro pin                func   2 / 0.2          677 / 59.3       2,284 / 192.6
+                         shift  2 / 0.2          677 / 59.3       2,284 / 192.6
 Domain crossing          func   0 / 0.0          0 / 0.0          0 / 0.0
-                         shift  1,477 / 138.2    2,984 / 272.7    3,908 / 358.8
-Register and port paths  func   1,244 / 98.4     1,980 / 162.2    2,391 / 197.2
-                         shift  2,759 / 224.0    3,333 / 265.7    4,481 / 360.7
-All                      func   1,379 / 109.6    4,118 / 351.8    5,991 / 499.9
-                         shift  4,373 / 373.7    8,457 / 728.2    11,991 / 1,022.4
+                         shift  0 / 0.0          37 / 2.8         642 / 55.9
+Register and port paths  func   2,629 / 228.5    2,686 / 233.4    2,994 / 258.4
+                         shift  2,888 / 250.2    2,934 / 254.1    3,122 / 269.6
+All                      func   2,631 / 228.6    3,385 / 294.5    5,963 / 503.0
+                         shift  2,894 / 250.8    3,674 / 318.3    6,737 / 570.4
 =======================  =====  ===============  ===============  ===============
 
 The chains are summed over every mode and corner in the following table. A
@@ -89,15 +89,15 @@ checks would keep without it: under 10 ps, the flow's hold margin, or more.
 =======================  ================  ================  ================
 Cause                    Needed somewhere  Margin only       Over the margin
 =======================  ================  ================  ================
-Scan chain               677 / 53.3        1,247 / 85.1      389 / 28.3
-Macro pin                2,925 / 249.6     332 / 21.2        204 / 13.4
-Domain crossing          3,908 / 358.8     2 / 0.2           760 / 59.2
-Register and port paths  4,481 / 360.7     877 / 69.2        1,107 / 86.6
+Scan chain               689 / 52.4        1,316 / 88.2      441 / 31.7
+Macro pin                2,284 / 192.6     300 / 19.0        212 / 13.6
+Domain crossing          642 / 55.9        772 / 72.1        730 / 54.0
+Register and port paths  3,122 / 269.6     510 / 39.1        1,226 / 96.2
 =======================  ================  ================  ================
 
 Chains that feed only pins that a mode leaves untimed give no verdict there:
-63 in func SS, 63 in func TT, 63 in func FF, 1 in shift SS, 1 in shift TT, 1
-in shift FF.
+110 in func SS, 110 in func TT, 110 in func FF, 1 in shift SS, 1 in shift TT,
+1 in shift FF.
 
 5 Notes
 =======
