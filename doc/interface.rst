@@ -800,9 +800,12 @@ of the turn that stops waiting passes the turn on in the same way, and when
 it waits again its turn comes after those of the inputs that follow it.
 When the output is held for no input and is granted to another input while
 the input of the turn waits, the output is held for the input of the turn
-from the second core cycle after that grant. A held output is granted to no
-other input, and an input for which outputs are held is granted no other
-output, until the input is granted the output or no longer waits.
+from the second core cycle after that grant. While the input of a held
+output still sends an earlier TLP, up to the cycle of its last beat, the
+held output may be granted to an input for which no output is held, so that
+it does not idle. At other times a held output is granted to no other
+input. An input for which outputs are held is granted no other output. A
+hold ends when its input is granted the output or no longer waits.
 
 An input that waits for an output in every core cycle is granted it before
 the output has been granted 15 times to other inputs, whatever else the

@@ -195,15 +195,20 @@ chosen claim is granted.
 
 An output that is held for no input and is granted to another input while
 the input of its turn waits is held for that input. The hold register is
-set at the edge after the grant from the grant registers, and a mask
-register formed with it gates the requests from the second edge on: the
-held output takes requests from its input alone, and that input requests
-only outputs held for it. The hold ends at the grant to the input, or when
-the input no longer waits. A waiting input therefore loses its turn to at
-most two grants before the output is held for it, and an input that is not
-ready when its turn comes still takes the output once it finishes its
-current TLP. An assertion in sched checks that a held output is granted to
-its input alone.
+set at the edge after the grant from the grant registers, and two mask
+registers formed with it gate the requests from the second edge on. The
+held input requests only the outputs held for it. While that input is
+ready, which is while it sends no earlier TLP and no read turn of the
+macros stops it, the held output takes its requests alone. While it still
+sends an earlier TLP, up to the cycle of its last beat, the held output also
+takes the requests of the inputs for which no output is held, so that it
+does not idle. The readiness of the held input is read from the input's own
+registers, so the request path gains no logic level. The hold ends at the
+grant to the input, or when the input no longer waits. A waiting input
+therefore loses its turn to at most two grants before the output is held
+for it, and to the grants that fit while it finishes its current TLP, and
+it then takes the output. An assertion in sched checks that a held output is
+granted to no other input while its input is ready.
 
 An input that waits for an output in every cycle is granted it before the
 output has been granted 15 times to other inputs. The pointer moves only to
@@ -667,26 +672,23 @@ Total                2300 um2  Within 10% of 34,475 um2 of placed standard cells
 The domain-crossing budget was first set at 200 um2 for the synchronizer
 stages alone, since in functional mode the paths between the trees are not
 timed for hold. In shift and in the capture cycles of a scan test both trees
-hang off scan_clk, and at FF the core tree arrives 35 to 40 ps after the link
-tree. The link receive FIFO words to rx_data, the credit limits and the
-synchronizer first stages then need hold padding on their functional inputs,
-which the timer checks in shift as well. On the layout of release 1.0 these
-chains took 397.0 um2 at FF in shift, so the budget is 500 um2.
+hang off scan_clk. The link receive FIFO words to rx_data, the credit limits
+and the synchronizer first stages then need hold padding on their functional
+inputs wherever the core tree arrives after the link tree, which the timer
+checks in shift as well. On the layout of release 1.0 these chains took
+397.0 um2 at FF in shift, so the budget is 500 um2. The link tree's scan
+input is delayed to match the core tree (section 11), and in run 24 these
+chains take 181.9 um2.
 
 At the first placement at W = 8 the standard cells take 34,475 um2 at
 scan-flop size, so the limit is about 3,450 um2, and the difference of about
 1,150 um2 from the budget by cause is further reserve.
 
-In run 23 the domain crossings took 502.9 um2, 2.9 um2 over their budget,
-while all hold buffers took 3.57% of the standard-cell area. The miss is
-listed among the open items.
-
 The scan-chain budget holds only because the chains are put in order by
 clock leaf after the tree (section 11). Stitched by location before the
 tree, 46,281 of 69,256 neighbours on the chains hung on different branches,
-and their padding took 2,186 um2. The macro-pin budget holds with the clock
-gates copied near their registers, which leaves the macros' registers on
-short branches beside them.
+and their padding took 2,186 um2. The macro-pin budget holds with the macro
+clock pins one level up the tree (section 11).
 
 6.7 Outline
 -----------
@@ -726,11 +728,11 @@ Core                             300.240 x 421.200 um, 126,461 um2
 Utilization at floorplan         51.8%
 ===============================  ==================================
 
-Later RTL changes fill the frozen core further. The netlist of layout run 23,
-with the 17-entry TX FIFOs of section 6.2, has 167,728 standard cells and
-72,240 flip-flops. With the flip-flops at the size of their scan twins and
+Later RTL changes fill the frozen core further. The netlist of layout run 24,
+with the 17-entry TX FIFOs of section 6.2, has 168,507 standard cells and
+72,267 flip-flops. With the flip-flops at the size of their scan twins and
 the macros, its starting utilization is 53.1%, within the target of 52% and
-1.5 points, and the placement of run 23 reads 54.7%.
+1.5 points, and the placement of run 24 reads 54.7%.
 
 7 Window Depth and Size
 =======================
@@ -1089,20 +1091,33 @@ the pin and from the multiplexer output at SS, TT and FF.
 
 The macros' timing views are typical only, so their 50 ps input hold applies
 at FF too, where the clock-to-output of a register beside the pin is only 45
-to 55 ps. The first plan drove each macro clock pin one buffer level above
-the leaf buffers of its registers, so that it arrives about 30 ps early at FF.
-The layout showed two obstacles. Each macro clock pin loads 25 fF, and a few
-of them joined to one net of the tree slowed the buffers behind it by over
-300 ps. Most registers sit behind clock gates, which the tree places high,
-so the ungated nets near the leaves lie up to 300 um from some macros. The
-macro clock pins are therefore sinks of the register tree, balanced with the
-registers, and hold repair pads the macro inputs with the kit's HB delay
-cells, which take about a quarter of the area of a buffer. The hold report
-shows what this costs against the macro-pin budget.
+to 55 ps. Each macro clock pin loads 25 fF, and a few of them joined to one
+net of the tree slowed the buffers behind it by over 300 ps, so the macro
+clock pins are sinks of the register tree, and the tree gives each its own
+leaf buffer. After the tree, the input of each such leaf buffer moves one
+level up, past a buffer of the tree that clocks other branches, and the leaf
+buffer moves beside that buffer, so that the net one level up gains one
+buffer input and no wire. A clock gate or the multiplexer is never passed.
+The macro clocks then arrive about one buffer delay before the registers
+around them: in run 24 the macro clock pins are the earliest sinks of the
+tree, 314.5 ps after the pin at SS and 210.0 ps at FF. Hold repair pads the
+remaining macro inputs with the kit's HB delay cells, which take about a
+quarter of the area of a buffer. The hold report shows what this costs
+against the macro-pin budget.
 
-In shift, the two trees hang off scan_clk with different insertion delays,
-which the lockup latches at the chain crossings absorb. scan_clk enters at
-the middle of the west edge, about equally far from both multiplexers. The
+In shift, the two trees hang off scan_clk. scan_clk enters at the middle of
+the west edge, and its trunk is one BUFx12f at the centre of the core and
+one BUFx6f halfway to each multiplexer, so that both branches are alike.
+The core tree, with its clock gates and five times the sinks, reaches them
+about 50 ps after the link tree at SS. The scan input of the link
+multiplexer therefore passes a chain of BUFx2 cells, as many as bring the
+mean scan_clk arrival of the link tree's sinks within half a cell of the
+core tree's at SS once the tree is built, one cell in run 24. The paths from
+the link tree into the core tree, which the timer checks in shift and which
+the capture cycles of a scan test use, then need little hold padding, and
+the functional clocks do not pass the chain. In run 24 the latest sinks of
+the two trees in shift lie 15.3 ps apart at SS and 15.8 ps at FF, and the
+lockup latches at the chain crossings absorb what remains. The
 chains are stitched by location after placement, when the tree does not
 exist yet, and most neighbours then hung on different branches of the tree
 and needed hold padding. After the tree, each run of a chain between lockup
