@@ -313,6 +313,10 @@ module sched #(
     reg  [24:0]      allow;                 // 5*i+o: request passes the holds
     reg  [24:0]      share;                 // 5*i+o: request passes while the held input is not ready
     wire [4:0]       held_ready;            // per output, the held input is ready
+    reg  [4:0]       held_last;             // per input, some output held for it on the last edge
+    reg  [4:0]       held_sent;             // per input, granted a TLP while held
+    wire [4:0]       held_now;              // per input, some output held for it
+    wire [4:0]       sent_now;              // per input, granted a TLP while held
     reg  [4:0]       chosen_last;           // output whose claim set the last diagonal
     reg  [9:0]       choice_order;          // outputs a < b: a chosen less recently than b
 
@@ -753,9 +757,11 @@ module sched #(
     // requests from that input alone while the input is ready, which is
     // while it sends no earlier TLP and no read turn of the macros stops it.
     // While the input still sends an earlier TLP, the held output takes the
-    // requests of the inputs that are held for no output. The hold ends at
-    // the grant to the input, or when the input no longer waits. The holds
-    // are formed beside S2 from the grant registers and act on the requests
+    // requests of the inputs that are held for no output. An input granted a
+    // TLP while it is held counts as ready until its holds end, so that its
+    // other held outputs are not lent behind that TLP. The hold ends at the
+    // grant to the input, or when the input no longer waits. The holds are
+    // formed beside S2 from the grant registers and act on the requests
     // through two registers, and the readiness of a held input comes from
     // the input's own registers.
     wire [24:0] held_next;                  // per output o at 5*o
@@ -793,20 +799,29 @@ module sched #(
             end
         end
 
+        for (i = 0; i < 5; i = i + 1) begin : g_held_sent
+            assign held_now[i]  = held[i] | held[5+i] | held[10+i] | held[15+i] | held[20+i];
+            assign sent_now[i]  = held_sent[i] | (last_in[i] & held_last[i]);
+        end
+
         for (o = 0; o < 5; o = o + 1) begin : g_held_ready
-            assign held_ready[o] = |(held[5*o +: 5] & in_open & ~tail_now);
+            assign held_ready[o] = |(held[5*o +: 5] & ((in_open & ~tail_now) | sent_now));
         end
     endgenerate
 
     always @(posedge clk) begin
         if (!rst_n) begin
-            held  <= 25'd0;
-            allow <= {25{1'b1}};
-            share <= 25'd0;
+            held      <= 25'd0;
+            allow     <= {25{1'b1}};
+            share     <= 25'd0;
+            held_last <= 5'd0;
+            held_sent <= 5'd0;
         end else begin
-            held  <= held_next;
-            allow <= allow_next;
-            share <= share_next;
+            held      <= held_next;
+            allow     <= allow_next;
+            share     <= share_next;
+            held_last <= held_now;
+            held_sent <= held_input & sent_now;
         end
     end
 
