@@ -804,8 +804,12 @@ module sched #(
             assign sent_now[i]  = held_sent[i] | (last_in[i] & held_last[i]);
         end
 
+        // A hold whose input was granted the output on the last edge ends
+        // at the next edge and lends the output meanwhile
         for (o = 0; o < 5; o = o + 1) begin : g_held_ready
-            assign held_ready[o] = |(held[5*o +: 5] & ((in_open & ~tail_now) | sent_now));
+            wire [4:0] hold = held[5*o +: 5];
+
+            assign held_ready[o] = ~|(hold & xbar_sel_q[5*o +: 5]) & |(hold & ((in_open & ~tail_now) | sent_now));
         end
     endgenerate
 
