@@ -6,17 +6,17 @@ tl_tile Hold Report
 ========
 
 This report covers the hold buffers that the layout flow inserted into the
-routed tile of run 24. The tile holds 12,248 of them in 8,293 chains, 984.7
-um2, which is 2.42% of its 40,712.4 um2 of standard cells (taps, fill and
-decap cells left out). The limit is 10%, 4,071.2 um2. The worst hold slack of
+routed tile of run 24. The tile holds 12,103 of them in 8,430 chains, 944.5
+um2, which is 2.32% of its 40,789.4 um2 of standard cells (taps, fill and
+decap cells left out). The limit is 10%, 4,078.9 um2. The worst hold slack of
 each mode and corner, with the sign-off constraints and the flow's extraction,
 is given in the following table.
 
 ======  ==========  ==========  ==========
 Mode    SS          TT          FF
 ======  ==========  ==========  ==========
-func    +30.6 ps    +17.5 ps    +8.7 ps
-shift   +30.6 ps    +17.5 ps    +8.7 ps
+func    +25.6 ps    +16.2 ps    +8.7 ps
+shift   +25.6 ps    +16.2 ps    +8.7 ps
 ======  ==========  ==========  ==========
 
 2 Method
@@ -54,11 +54,11 @@ budget of the tl_tile Specification, section 6.6.
 =======================  =======  ========  =========  ==========  ======
 Cause                    Chains   Buffers   Area um2   Budget um2  Budget
 =======================  =======  ========  =========  ==========  ======
-Scan chain               1,725    2,446     172.2      900         within
-Macro pin                2,541    2,796     225.2      300         within
-Domain crossing          1,858    2,144     182.0      500         within
-Register and port paths  2,169    4,862     405.3      600         within
-All                      8,293    12,248    984.7      4,071       within
+Scan chain               1,914    2,437     169.3      900         within
+Macro pin                2,408    2,420     174.0      300         within
+Domain crossing          1,978    2,495     200.4      500         within
+Register and port paths  2,130    4,751     400.7      600         within
+All                      8,430    12,103    944.5      4,079       within
 =======================  =======  ========  =========  ==========  ======
 
 4 Buffers needed by corner and mode
@@ -70,16 +70,16 @@ in the following table, as count and area in um2.
 =======================  =====  ===============  ===============  ===============
 Cause                    Mode   SS               TT               FF
 =======================  =====  ===============  ===============  ===============
-Scan chain               func   0 / 0.0          22 / 1.8         685 / 52.0
-                         shift  4 / 0.4          26 / 2.2         689 / 52.4
-Macro pin                func   2 / 0.2          677 / 59.3       2,284 / 192.6
-                         shift  2 / 0.2          677 / 59.3       2,284 / 192.6
+Scan chain               func   0 / 0.0          10 / 0.7         487 / 37.1
+                         shift  2 / 0.2          14 / 1.1         491 / 37.5
+Macro pin                func   0 / 0.0          58 / 5.3         1,960 / 145.4
+                         shift  0 / 0.0          58 / 5.3         1,960 / 145.4
 Domain crossing          func   0 / 0.0          0 / 0.0          0 / 0.0
-                         shift  0 / 0.0          37 / 2.8         642 / 55.9
-Register and port paths  func   2,629 / 228.5    2,686 / 233.4    2,994 / 258.4
-                         shift  2,888 / 250.2    2,934 / 254.1    3,122 / 269.6
-All                      func   2,631 / 228.6    3,385 / 294.5    5,963 / 503.0
-                         shift  2,894 / 250.8    3,674 / 318.3    6,737 / 570.4
+                         shift  0 / 0.0          0 / 0.0          221 / 20.1
+Register and port paths  func   2,406 / 215.0    2,559 / 228.8    2,843 / 253.3
+                         shift  2,829 / 252.3    3,007 / 267.7    3,232 / 286.5
+All                      func   2,406 / 215.0    2,627 / 234.8    5,290 / 435.8
+                         shift  2,831 / 252.5    3,079 / 274.1    5,904 / 489.5
 =======================  =====  ===============  ===============  ===============
 
 The chains are summed over every mode and corner in the following table. A
@@ -89,15 +89,15 @@ checks would keep without it: under 10 ps, the flow's hold margin, or more.
 =======================  ================  ================  ================
 Cause                    Needed somewhere  Margin only       Over the margin
 =======================  ================  ================  ================
-Scan chain               689 / 52.4        1,316 / 88.2      441 / 31.7
-Macro pin                2,284 / 192.6     300 / 19.0        212 / 13.6
-Domain crossing          642 / 55.9        772 / 72.1        730 / 54.0
-Register and port paths  3,122 / 269.6     510 / 39.1        1,226 / 96.2
+Scan chain               491 / 37.5        1,473 / 97.6      473 / 34.2
+Macro pin                1,960 / 145.4     301 / 18.6        159 / 10.0
+Domain crossing          221 / 20.1        993 / 80.2        1,281 / 100.1
+Register and port paths  3,232 / 286.5     432 / 31.5        1,075 / 81.8
 =======================  ================  ================  ================
 
 Chains that feed only pins that a mode leaves untimed give no verdict there:
-110 in func SS, 110 in func TT, 110 in func FF, 1 in shift SS, 1 in shift TT,
-1 in shift FF.
+109 in func SS, 109 in func TT, 109 in func FF, 4 in shift SS, 4 in shift TT,
+4 in shift FF.
 
 5 Notes
 =======
