@@ -437,7 +437,7 @@ Its findings are listed in the following table.
        held on link K while the input has a non-posted head for K, so that
        the answered request waits for its own port in every cycle, and an
        output granted past the input of its turn is held for it, so that
-       the 15-grant bound of the tl_tile Interface Specification, section
+       the grant bound of the tl_tile Interface Specification, section
        9, covers the request.
      - +test=link_down, in the bench list, after the other down-link
        cases. Link2's partner holds its ready low with link_en[2] set,
@@ -486,7 +486,7 @@ Its findings are listed in the following table.
      - Each output claims in every cycle with a request, for the first
        requester at or after its pointer, so a grant with one output granted
        is never out of turn. The bound of the tl_tile Interface
-       Specification, section 9, now 15 grants, still holds.
+       Specification, section 9, holds.
      - +test=credits (turns under paced P credit with two to four inputs);
        the fairness proof at W = 8.
    * - B6

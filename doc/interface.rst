@@ -800,20 +800,25 @@ of the turn that stops waiting passes the turn on in the same way, and when
 it waits again its turn comes after those of the inputs that follow it.
 When the output is held for no input and is granted to another input while
 the input of the turn waits, the output is held for the input of the turn
-from the second core cycle after that grant. While the input of a held
-output still sends an earlier TLP, up to the cycle of its last beat, the
-held output may be granted to an input for which no output is held, so that
-it does not idle. At other times a held output is granted to no other
-input. An input for which outputs are held is granted no other output. A
-hold ends when its input is granted the output or no longer waits.
+from the second core cycle after that grant. An input for which outputs are
+held is granted no other output. A held output is granted to no other
+input, except while its input still sends a TLP that it was granted before
+the hold, up to the cycle of that TLP's last beat. In those cycles the held
+output can be granted to inputs for which no output is held, so that it
+does not idle behind that TLP. Once the input is granted one of its held
+outputs, its other held outputs are granted to no other input until no
+output is held for it. A hold ends in the cycle after its input is granted
+the output, or when the input no longer waits.
 
 An input that waits for an output in every core cycle is granted it before
-the output has been granted 15 times to other inputs, whatever else the
-input is doing and whatever the timing of credits. This covers a request
-held for a link that is down from the cycle in which its link takes the
-answer turn of its input. When every waiting input is ready at each grant and no other output
-is granted in those cycles, the inputs take exact turns, and an input waits
-for at most one TLP of each other input. Among the classes of one input for
+the output has been granted 50 times to other inputs, whatever else the
+input is doing and whatever the timing of credits. Each input ahead of it in
+the turn order costs at most two grants before its hold acts and seven while
+it finishes a TLP granted before the hold, and its own grant. This covers a
+request held for a link that is down from the cycle in which its link takes
+the answer turn of its input. When every waiting input is ready at each
+grant and no other output is granted in those cycles, the inputs take exact
+turns, and an input waits for at most one TLP of each other input. Among the classes of one input for
 one output, the choice rotates.
 
 10 Latency and Throughput

@@ -198,42 +198,58 @@ the input of its turn waits is held for that input. The hold register is
 set at the edge after the grant from the grant registers, and two mask
 registers formed with it gate the requests from the second edge on. The
 held input requests only the outputs held for it. While that input is
-ready, which is while it sends no earlier TLP and no read turn of the
-macros stops it, the held output takes its requests alone. While it still
-sends an earlier TLP, up to the cycle of its last beat, the held output also
+ready, the held output takes its requests alone. The input is ready when it
+sends no TLP and no read turn of the macros stops it, and also from the
+edge after any grant that it receives while held until no output is held
+for it. While it is not ready, it still sends a TLP granted before its hold
+acted, up to the cycle of that TLP's last beat, and the held output then
 takes the requests of the inputs for which no output is held, so that it
-does not idle. The readiness of the held input is read from the input's own
-registers, so the request path gains no logic level. The hold ends at the
-grant to the input, or when the input no longer waits. A waiting input
-therefore loses its turn to at most two grants before the output is held
-for it, and to the grants that fit while it finishes its current TLP, and
-it then takes the output. An assertion in sched checks that a held output is
+does not idle behind that TLP. The readiness is read from the input's own
+registers and the grant registers, so the request path gains no logic
+level. The hold ends at the edge after the grant to the input, and in the
+cycle between, the output takes the requests of other inputs too. It also
+ends when the input no longer waits. A waiting input therefore loses its
+turn to at most two grants before the output is held for it, and to the
+grants that fit while it finishes the TLP that it was sending, and it then
+takes the output. An assertion in sched checks that a held output is
 granted to no other input while its input is ready.
 
 An input that waits for an output in every cycle is granted it before the
-output has been granted 15 times to other inputs. The pointer moves only to
+output has been granted 50 times to other inputs. The pointer moves only to
 the turn or, at a grant to the input of the turn, to the first waiting input
 after it, so it never passes the waiting input. Each of the at most four
 inputs ahead of the waiting input takes at most one turn, because an input
 that stops waiting passes the turn on and waits behind the pointer when it
-waits again. In each such turn the output can go to other inputs twice before
-the hold acts, in the cycle of the pass and in the next one, and then goes to
-the input of the turn. One of the two can be a second grant to the input of
-the previous turn, whose hold still acts in the cycle after its grant. The
-waiting input's own turn allows two more passes, which gives at most
-4 x 3 + 2 = 14 grants to other inputs. The bound holds for every pattern of
-waits and requests, and so for every timing of credits and every load of the
-other outputs. When every waiting input is ready at each grant and no other
-output is granted in the same cycles, the claim of the output is always
-chosen and its inputs take exact turns.
+waits again. In each such turn the output can go to other inputs twice
+before the hold acts, in the cycle of the pass and in the next one. The
+input of the turn can have been granted another TLP up to the cycle after
+the pass, and the output can go to another input in each cycle in which
+that TLP keeps it not ready, at most 7 cycles for the largest beat count
+that a grant can carry. The output then goes to the input of the turn. Each
+turn ahead therefore costs at most 10 grants and the waiting input's own
+turn 9, which gives at most 4 x 10 + 9 = 49 grants to other inputs. The
+bound holds for every pattern of waits and requests, and so for every timing
+of credits and every load of the other outputs. When every waiting input is
+ready at each grant and no other output is granted in the same cycles, the
+claim of the output is always chosen and its inputs take exact turns.
 
 A k-induction proof of sched at W = 8 shows the bound for every input and
-output, with the lemma that the grants to other inputs so far, three for
-each step from the turn to the waiting input and the passes left in the turn
-(none while its input is held, one while the hold forms, two otherwise) add
-up to at most 14. A cover reaches 14, so the bound is the smallest. The
-proof fails with the holds removed, with a pointer that stays put when the
-turn moves on, and with a pointer that moves at every grant.
+output, with the lemma that the grants to other inputs so far, 10 for each
+step from the turn to the waiting input and the grants still open in the
+turn add up to at most 49. The grants still open are 9 while no hold forms,
+8 while it forms, and while the input of the turn is held, its cycles not
+ready, or none once it is ready. The proof lets every field of a TLP take
+each value of its width. A bounded search reaches 49 grants to other inputs
+in cycle 51 after reset with TLPs of 7 beats, so 49 is the smallest bound
+for such fields; the tile's TLPs take at most 5 uplink beats, and the
+smallest bound for them is not established. A search for a loop of the whole
+state of sched, whose registers are listed by a generator that reads the
+RTL, in which an input waits in every cycle, is never granted and sees its
+output go to another input, finds none within 8 cycles of reset. It finds
+one within 5 cycles with the holds removed, with a pointer that stays put
+when the turn moves on and with a pointer that moves at every grant. With a
+held output that takes every other request it finds none within 8 cycles,
+so that mutant is not caught.
 
 An output is busy after a grant for the TLP's uplink beats on the uplink, and
 for its FIFO entries on a link, because link_tx writes one entry a cycle and
@@ -678,7 +694,7 @@ inputs wherever the core tree arrives after the link tree, which the timer
 checks in shift as well. On the layout of release 1.0 these chains took
 397.0 um2 at FF in shift, so the budget is 500 um2. The link tree's scan
 input is delayed to match the core tree (section 11), and in run 24 these
-chains take 181.9 um2.
+chains take 200.4 um2.
 
 At the first placement at W = 8 the standard cells take 34,475 um2 at
 scan-flop size, so the limit is about 3,450 um2, and the difference of about
@@ -729,10 +745,10 @@ Utilization at floorplan         51.8%
 ===============================  ==================================
 
 Later RTL changes fill the frozen core further. The netlist of layout run 24,
-with the 17-entry TX FIFOs of section 6.2, has 168,507 standard cells and
-72,267 flip-flops. With the flip-flops at the size of their scan twins and
+with the 17-entry TX FIFOs of section 6.2, has 168,125 standard cells and
+72,275 flip-flops. With the flip-flops at the size of their scan twins and
 the macros, its starting utilization is 53.1%, within the target of 52% and
-1.5 points, and the placement of run 24 reads 54.7%.
+1.5 points, and the placement of run 24 reads 54.6%.
 
 7 Window Depth and Size
 =======================
@@ -1100,7 +1116,7 @@ buffer moves beside that buffer, so that the net one level up gains one
 buffer input and no wire. A clock gate or the multiplexer is never passed.
 The macro clocks then arrive about one buffer delay before the registers
 around them: in run 24 the macro clock pins are the earliest sinks of the
-tree, 314.5 ps after the pin at SS and 210.0 ps at FF. Hold repair pads the
+tree, 296.9 ps after the pin at SS and 195.5 ps at FF. Hold repair pads the
 remaining macro inputs with the kit's HB delay cells, which take about a
 quarter of the area of a buffer. The hold report shows what this costs
 against the macro-pin budget.
@@ -1109,14 +1125,14 @@ In shift, the two trees hang off scan_clk. scan_clk enters at the middle of
 the west edge, and its trunk is one BUFx12f at the centre of the core and
 one BUFx6f halfway to each multiplexer, so that both branches are alike.
 The core tree, with its clock gates and five times the sinks, reaches them
-about 50 ps after the link tree at SS. The scan input of the link
+30 to 50 ps after the link tree at SS. The scan input of the link
 multiplexer therefore passes a chain of BUFx2 cells, as many as bring the
 mean scan_clk arrival of the link tree's sinks within half a cell of the
 core tree's at SS once the tree is built, one cell in run 24. The paths from
 the link tree into the core tree, which the timer checks in shift and which
 the capture cycles of a scan test use, then need little hold padding, and
 the functional clocks do not pass the chain. In run 24 the latest sinks of
-the two trees in shift lie 15.3 ps apart at SS and 15.8 ps at FF, and the
+the two trees in shift lie 15.8 ps apart at SS and 7.1 ps at FF, and the
 lockup latches at the chain crossings absorb what remains. The
 chains are stitched by location after placement, when the tree does not
 exist yet, and most neighbours then hung on different branches of the tree
