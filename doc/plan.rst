@@ -245,11 +245,10 @@ for such fields; the tile's TLPs take at most 5 uplink beats, and the
 smallest bound for them is not established. A search for a loop of the whole
 state of sched, whose registers are listed by a generator that reads the
 RTL, in which an input waits in every cycle, is never granted and sees its
-output go to another input, finds none within 8 cycles of reset. It finds
+output go to another input, finds none within 10 cycles of reset. It finds
 one within 5 cycles with the holds removed, with a pointer that stays put
-when the turn moves on and with a pointer that moves at every grant. With a
-held output that takes every other request it finds none within 8 cycles,
-so that mutant is not caught.
+when the turn moves on and with a pointer that moves at every grant, and
+within 9 with a held output that takes every other request.
 
 An output is busy after a grant for the TLP's uplink beats on the uplink, and
 for its FIFO entries on a link, because link_tx writes one entry a cycle and

@@ -11,8 +11,9 @@ ready_off
 
 [options]
 mode bmc
-depth 8
-timeout 600
+# The loop of a held output that takes every other request needs 10 cycles
+depth 10
+timeout 1800
 
 [engines]
 abc bmc3
