@@ -75,6 +75,14 @@ L4    routed (trial)     8      167,728      +26.5 (layout   met        0       
                                              report)                                both
 23    routed, sign-off   8      167,728      +34.4 (sign-    met        0           met,  not kept   41,312
       pass                                   off)                                   both
+M1    routed (trial)     8      168,507      +15.9 (layout   met        0           met,  not kept   40,760
+                                             report)                                both
+M2    routed (trial)     8      168,507      +0.5 (flow      met        0           met,  not kept   40,805
+                                             ECO)                                   both
+M3    routed (trial)     8      168,507      +19.5 (layout   met        0           met,  not kept   40,712
+                                             report)                                both
+M4    routed (trial)     8      168,125      +39.8 (layout   met        0           met,  not kept   40,789
+                                             report)                                both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
 Detailed routing ended with no violation in runs 7 to 19. Run 18 is
@@ -137,6 +145,9 @@ L1-23  Held turns                           turn held for a waiting input, bound
                                             start; ICGx5 gates copied for 24 registers
 23     Release 1.4                          SIGNOFF PASS; 4 h 22 min and 23.1 GB for
                                             the whole of make signoff
+M1-M4  Shared holds                         held output lent while its input sends,
+                                            bound 50 proved; scan clock trunk and
+                                            balance; macro clocks one level up
 =====  ===================================  ==========================================
 
 Run 6 is the placement of the continuous integration at commit a5a9737,

@@ -160,13 +160,51 @@ were built from M4 and committed; those of 91e23bb were M3's.
 
 The share changes the bound of the Interface Specification, section 9, and
 the Specification, section 5.2: an input that waits for an output in every
-cycle is granted it before 50 grants of the output to others, 4 x (2 passes
-+ 7 shared cycles + 1 grant) + 9 = 49 at most, with the beat count of a
-grant left free up to 7. The proof and its checks, in tests/formal/run.sh,
-gave the results below; the line of the worst case and the mutant lines are
-on the final RTL (037133b) unless noted.
+cycle is granted it before 50 grants of the output to others, at most
+4 x (2 passes + 7 shared cycles + 1 grant) + 9 = 49, with the beat count of
+a grant left free up to 7. The proof's k-induction lemma adds to the two
+passes of each turn one grant for each cycle in which the held input still
+sends the TLP that it was granted before the hold, read from sched's busy,
+last-grant and read-turn registers.
 
-RUN_SH_TABLE
+The first form of the share has no bound (section 2). Its proof ended
+undecided, and a search for a loop of sched's whole state found the
+starving loop in 7 steps. The mutant checks of release 1.4, bounded searches
+for the bound, did not decide at the depth that 49 needs (56 cycles, over
+20 minutes each), so they are now searches for a loop of sched's whole
+state in which one input waits in every cycle, is never granted and sees
+its output go to another input. The state is bound from a list that
+tests/formal/write_loop_bind.py generates from sched.v, and the script stops
+when a register bit of sched is missing from it, as it did with held_sent or
+held_last taken out of the list. At 8 cycles the search missed the mutant
+with held_ready forced low; at 10 it finds its loop at step 9 (0818ae1).
+
+``tests/formal/run.sh`` at commit 0818ae1 ran from 02:52 to 03:41 (UTC),
+48 min 29 s, one job at a time on one thread beside the sign-off run of
+release 1.5, and exited 0. Its lines are listed in the following table.
+
+==================  ======================  ========  ========  ========
+Line                Check                   Result    Expected  Time
+==================  ======================  ========  ========  ========
+queue_tail          proof                   PASS      PASS      1 s
+hold_load           proof                   PASS      PASS      8 s
+header_write        proof                   PASS      PASS      1 s
+fair_turns          bound of 50, k-ind.     PASS      PASS      26 s
+loop                no loop in sched, 10    PASS      PASS      307 s
+loop_hold           holds removed           FAIL      FAIL      77 s
+loop_kept           pointer kept            FAIL      FAIL      84 s
+loop_pointer        pointer at every grant  FAIL      FAIL      89 s
+loop_ready          held_ready forced low   FAIL      FAIL      302 s
+fair_turns_worst    49 grants reached       FAIL      FAIL      2,014 s
+==================  ======================  ========  ========  ========
+
+The worst case reaches 49 grants to others at step 51 with TLPs of 7 beats,
+which the fields allow and the tile never makes; its largest TLP takes 5
+uplink beats, and the smallest bound for such TLPs is not established. The
+proofs run at TX_ENTRIES = 20; the turns proof also passes at 17, the
+tile's own setting (26 s, outside run.sh). The scheduler unit bench
+(tests/unit/sched_tb.sh, compiled on one thread) passed 80 of 80 runs on
+037133b in 16 min 6 s.
 
 5 Open
 ======
