@@ -83,6 +83,8 @@ M3    routed (trial)     8      168,507      +19.5 (layout   met        0       
                                              report)                                both
 M4    routed (trial)     8      168,125      +39.8 (layout   met        0           met,  not kept   40,789
                                              report)                                both
+24    routed, sign-off   8      168,125      +45.2 (sign-    met        0           met,  not kept   40,789
+      pass                                   off)                                   both
 ====  =================  =====  ===========  ==============  =========  ==========  ====  =========  ===========
 
 Detailed routing ended with no violation in runs 7 to 19. Run 18 is
@@ -148,6 +150,8 @@ L1-23  Held turns                           turn held for a waiting input, bound
 M1-M4  Shared holds                         held output lent while its input sends,
                                             bound 50 proved; scan clock trunk and
                                             balance; macro clocks one level up
+24     Release 1.5                          SIGNOFF PASS; 4 h 49 min and 26.2 GB for
+                                            the whole of make signoff
 =====  ===================================  ==========================================
 
 Run 6 is the placement of the continuous integration at commit a5a9737,
