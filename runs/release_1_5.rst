@@ -199,8 +199,9 @@ surviving mutant. Mutant 5 was proved equivalent by the sign-off command.
 ==================
 
 - The protocol models (``make model``) were not run on release 1.5.
-- The continuous integration (``.ci/run``) was not run at commit 0e116d2 or
-  after it; it last passed at commit 2bd2597, before the testbench cases of
-  this round.
+- The continuous integration (``.ci/run``) was not run at commit 0e116d2.
+  It passed at commit d596e41, which adds only records and the README to
+  it, from a clean clone with an empty HOME: 6 of 6 steps in 1,257 s, after
+  the sign-off run had ended.
 - Nothing was measured on silicon; all figures come from the models and
   views of the kit and of the SRAM models.
